@@ -168,9 +168,9 @@ Bench runs are named as in the Tonasket-PCL specification (Verification).
      - A packet finished by a W return stays live for three cycles, a moved
        packet carries its W history, and a loss restarts every packet with W
        history.
-     - bench run ``w_ack_loss``, power-down simulation on the final netlist.
-       The bench cannot corrupt pipe W's outputs, so there the restarted walks
-       see clean data.
+     - aimed losses of the lookup-core bench (``make check-core``), which
+       corrupt pipe W's returns in the window, and bench run ``w_ack_loss``,
+       whose restarted walks see clean data
    * - DR-16
      - Reading back W's rules during the reload hangs AXI4-Lite or returns
        zeros, because the clamps hold the readback's return while ``W_ISO`` is

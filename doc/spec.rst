@@ -672,7 +672,20 @@ AXI4-Lite and checks every result against the model.
        ``EMPTY``
 
 The bench cannot corrupt pipe W's outputs, so in ``w_ack_loss`` the restarted
-walks see clean data. The power-down simulation covers the corrupt case.
+walks see clean data. The power-down simulation does not cover the corrupt case
+either, because it closes the clamps before the rail goes. A bench of the
+lookup core (``make check-core``) covers it. It drives the key input, pool,
+scheduler, reorder buffer and both pipes without the CSRs, and corrupts pipe
+W's returns in the three cycles before each loss is seen:
+
+- 90 losses with random corruption, at a rule return or a finish on W,
+- 80 aimed losses, in turn at a packet that W's corrupt last rule return
+  finishes just before a divergence or an admission wants a context, and at a
+  pair that W's corrupt node return parts, sending packet 1 to an unloaded
+  word.
+
+The bench checks every result against its own walk of the rule image, and
+fails when the aimed losses miss either case.
 
 The project's own scripts cover what ``signoff`` does not measure:
 

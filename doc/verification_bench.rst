@@ -349,12 +349,11 @@ Limits
   DR-5 asks for, but it can catch a missing busy flag only in a design whose
   commands last longer.
 - The clamps always pass clean data in this bench, so after a loss of VDD_W the
-  restarted walks never see corrupt returns. The power-down simulation on the
-  final netlist covers that case. A missing or partial restart shows only as a
-  lost or wrong result of the packet concerned, and only when a loss falls
-  within three cycles of its return from W. The 19 losses of the bench catch
-  that for some packets and contexts, by their timing and not by
-  construction.
+  restarted walks never see corrupt returns. A missing or partial restart
+  shows only as a lost or wrong result of the packet concerned, and only when
+  a loss falls within three cycles of its return from W. The 19 losses of the
+  bench catch that for some packets and contexts, by their timing and not by
+  construction. The lookup-core bench covers the corrupt case (see below).
 - The bench does not shift any scan chain. It only checks that ``scan_en``
   raises ``w_pwr_req``.
 - Throughput is measured but not judged by the bench, apart from the
@@ -369,6 +368,45 @@ Limits
 
 The eleven runs simulate about 780 us together. Their CPU time depends on the
 load of the host, from 33 s to 48 s in our runs.
+
+Lookup-core bench
+-----------------
+
+``tests/unit/core_tb.sv`` (module ``core_tb``) holds ``pcl_key_in``,
+``pcl_pool``, ``pcl_sched``, ``pcl_rob`` and both pipes, and plays the parts of
+``pcl_csr`` and ``pcl_pwr_ctrl`` itself. Between pipe W and the scheduler it
+can replace W's return with any value, as a failing rail does through open
+clamps. A loss is modelled as ``pcl_pwr_ctrl`` reports it. W's returns are
+corrupt for three cycles, then ``w_loss`` rises for one cycle with the clamps
+closed. Every expected result comes from the bench's own walk of the rule
+image. ``make check-core`` builds it with Verilator at the design's
+``CONTEXTS`` and runs it in about 10 s. It is not part of CI or of the
+sign-off runs.
+
+The bench runs the reference shape with both pipes and with W off, random
+trees with back-pressure and clamp pulses, the node-read limit, 90 losses with
+random corruption, 80 aimed losses and a reload of pipe A under ``HOLD``.
+
+The aimed losses send pairs of near keys through a full tree of depth 6 on
+both pipes. Even losses start at a W return that finishes a packet while the
+next W return serves a pair, and odd ones at a W node return for a pair while
+a context is free. An aimed node return sends packet 1 to node 1023, which the
+tree leaves unloaded, so a walk that goes on from there ends in an error
+result. An aimed rule return beats both best matches with action 0xEE. The
+bench counts two cases and fails when either never occurs:
+
+- a divergence in the window that would have taken the context of a packet
+  that a corrupt return finished, had that context been freed (about 30 of the
+  80 losses),
+- a packet moved to node 1023 by a corrupt return (about 60 packets).
+
+Each part of the recovery, taken out alone from a copy of the RTL, fails this
+phase with lost or error results: a packet freed at once after its return from
+W, a restart of walking packets only, and a moved packet without its pipe W
+history. The top bench catches the first only through the scheduler's
+assertion that a free context holds no history, the second only in
+``result_stall``, and the third not at all. Only the returns are corrupted, so
+W keeps its image and no reload follows an aimed loss.
 
 Surviving mutants
 -----------------

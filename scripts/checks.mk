@@ -9,7 +9,7 @@ XPROP_DB ?=
 
 CHECK_LIBERTY = $(filter-out $(MACRO_LIBS),$(SLOW_LIBS))
 
-.PHONY: checks check-scan check-xprop check-vt check-domain check-powerdown check-powerdown-rtl
+.PHONY: checks check-scan check-xprop check-vt check-domain check-powerdown check-powerdown-rtl check-core
 
 checks: check-scan check-xprop check-vt check-domain check-powerdown
 
@@ -30,6 +30,22 @@ check-powerdown:
 
 check-powerdown-rtl:
 	scripts/powerdown_sim $(CHECKS_DIR)/powerdown_rtl rtl
+
+# LOOKUP CORE BENCH
+# The core bench drives the lookup units without the CSRs, so it can corrupt
+# pipe W's returns in the cycles before a loss is seen, which the top bench
+# cannot do from the ports.
+CORE_DIR = $(CHECKS_DIR)/core
+
+check-core:
+	@mkdir -p $(CORE_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) -GCONTEXTS=$(CONTEXTS) \
+	  --top-module core_tb -Mdir $(CORE_DIR)/obj -o core_tb +incdir+tests/unit tb/cells/asap7_cells.v \
+	  tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(RTL_FILES) tests/unit/core_tb.sv \
+	  > $(CORE_DIR)/build.log 2>&1 || { tail -n 20 $(CORE_DIR)/build.log; exit 1; }
+	$(CORE_DIR)/obj/core_tb > $(CORE_DIR)/run.log 2>&1 || { tail -n 20 $(CORE_DIR)/run.log; exit 1; }
+	grep "^core_tb:\|^FIGURE\|^ERROR" $(CORE_DIR)/run.log | tail -n 30
+	@grep -q "^BENCH PASS" $(CORE_DIR)/run.log
 
 # CHECKS ON THE FINAL DATABASE
 FINAL_DB = $(RESULTS_DIR)/6_final.odb

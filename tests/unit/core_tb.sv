@@ -28,6 +28,7 @@ module core_tb;
   logic [127:0] garbage_word;
   logic [3:0]   garbage_flip;
   logic [23:0]  garbage_noise;
+  logic         aimed = 1'b0;        // corrupt W's returns in a fixed way instead of at random
   logic         load_request = 1'b0;
   logic         load_pipe = 1'b0;
   logic         load_read = 1'b0;
@@ -164,9 +165,24 @@ module core_tb;
   assign ret_valid_w = clamp ? 1'b0 : (garbage ? garbage_valid : pipe_w_ret_valid);
   assign ret_word_w = clamp ? '0 : (garbage ? garbage_word : pipe_w_ret_word);
 
+  // An aimed node return sends packet 1 to an unloaded word, whose loop ends
+  // in an error result, so a pair parts with a false address. An aimed rule
+  // return beats both best matches with a false action.
+  localparam logic [9:0] UNLOADED_NODE = 10'd1023;
+
   always_comb begin
-    garbage_valid = pipe_w_ret_valid ^ garbage_flip[3];
+    garbage_valid = pipe_w_ret_valid ^ (garbage_flip[3] && !aimed);
     garbage_word = pipe_w_ret_word ^ {104'd0, garbage_noise};
+    if (aimed && u_sched.record_kind[1][4] == 2'd0) begin
+      garbage_word = pipe_w_ret_word;
+      garbage_word[20] = 1'b0;
+      garbage_word[19:10] = UNLOADED_NODE;
+    end else if (aimed) begin
+      garbage_word = pipe_w_ret_word;
+      garbage_word[1:0] = 2'b11;
+      garbage_word[15:8] = 8'hff;
+      garbage_word[23:16] = 8'hee;
+    end
   end
 
   always @(posedge clk) begin
@@ -396,6 +412,58 @@ module core_tb;
     end
   end
 
+  // LOSS WINDOW CASES
+  // A packet that a corrupt return of W finished must keep its context until
+  // the loss is seen. A loss holds off a reuse when, in its window, such a
+  // context lingers and a divergence or an admission would have taken it had
+  // it been freed. Divergence takes the lowest free context and admission the
+  // highest, and either takes it when no other context is free.
+  logic [CONTEXTS-1:0] corrupt_finish = '0;
+  bit                  divergence_seen = 1'b0;
+  bit                  admission_seen = 1'b0;
+  int                  corrupt_finishes = 0;
+  int                  divergence_held_off = 0;
+  int                  admission_held_off = 0;
+  int                  moved_corrupt = 0;
+
+  function automatic int lowest_set(input logic [CONTEXTS-1:0] bits);
+    for (int c = 0; c < CONTEXTS; c++) if (bits[c]) return c;
+    return CONTEXTS;
+  endfunction
+
+  function automatic int highest_set(input logic [CONTEXTS-1:0] bits);
+    for (int c = CONTEXTS - 1; c >= 0; c--) if (bits[c]) return c;
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && aimed) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (corrupt_finish[c] && u_sched.walking[c] == 2'b00 && u_sched.live[c] != 2'b00) begin
+          for (int pipe = 0; pipe < 2; pipe++) begin
+            if (u_sched.split[pipe] && (!u_sched.grant[pipe] || c < lowest_set(u_sched.move_dest[pipe])))
+              divergence_seen = 1'b1;
+          end
+          if (u_sched.admit_dest != '0 && c > highest_set(u_sched.admit_dest)) admission_seen = 1'b1;
+          if (admit_valid && admit_room && !admit_fire && u_sched.split == 2'b00 && u_sched.free == '0)
+            admission_seen = 1'b1;
+        end
+      end
+      if (garbage && u_sched.split[1] && u_sched.grant[1]) moved_corrupt++;
+      if (garbage && rob_write_valid[3:2] != 2'b00) begin
+        corrupt_finish[u_sched.record_context[1][4]] = 1'b1;
+        corrupt_finishes++;
+      end
+      if (w_loss) begin
+        divergence_held_off += int'(divergence_seen);
+        admission_held_off += int'(admission_seen);
+        divergence_seen = 1'b0;
+        admission_seen = 1'b0;
+        corrupt_finish = '0;
+      end
+    end
+  end
+
   task automatic restore_w();
     for (int i = 0; i < 256; i++) begin
       u_pipe_w.g_node_bank[0].u_node_bank.u_macro.memory[i] = node_image[i];
@@ -546,6 +614,43 @@ module core_tb;
       end
       check_readback(1'b1, 1'b0);
       w_enable = 1'b1;
+    end
+
+    // Losses aimed at the window, in turn at a W return that finishes a packet
+    // while the next W return serves a pair, which the aimed return then
+    // parts, and at a W node return for a pair while a context is free. Only
+    // the returns are corrupted, so W keeps its image.
+    make_tree(6, 1'b1, 1'b0);
+    if (node_image[UNLOADED_NODE] != '0) begin
+      $display("ERROR node %0d is loaded, so an aimed return cannot end in an error result", UNLOADED_NODE);
+      errors++;
+    end
+    load_image(1'b0);
+    load_image(1'b1);
+    aimed = 1'b1;
+    run_keys(4000, 2, 0, 0);
+    for (int loss = 0; loss < 80; loss++) begin
+      repeat ($urandom_range(20, 60)) @(negedge clk);
+      for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+        if (loss % 2 == 0 && rob_write_valid[3:2] != 2'b00 && u_sched.record_valid[1][3]
+            && u_sched.record_kind[1][3] == 2'd0 && u_sched.record_mask[1][3] == 2'b11) break;
+        if (loss % 2 == 1 && u_sched.record_valid[1][4] && u_sched.record_kind[1][4] == 2'd0
+            && u_sched.record_mask[1][4] == 2'b11 && u_sched.free != '0) break;
+        @(negedge clk);
+      end
+      lose_w();
+      repeat (8) @(negedge clk);
+      clamp = 1'b0;
+      w_enable = 1'b1;
+    end
+    drain(40000);
+    aimed = 1'b0;
+    $display("core_tb: aimed losses: %0d finishes by a corrupt return, %0d held off a divergence, %0d an admission, %0d moved a packet to node %0d",
+             corrupt_finishes, divergence_held_off, admission_held_off, moved_corrupt, UNLOADED_NODE);
+    if (divergence_held_off == 0 || moved_corrupt == 0) begin
+      $display("ERROR the aimed losses missed a case: %0d held off a divergence, %0d moved a packet", divergence_held_off,
+               moved_corrupt);
+      errors++;
     end
 
     // HOLD, drain, then a new rule image in pipe A while W is off.
