@@ -2,8 +2,9 @@ source flow/open.tcl
 source flow/post_place.tcl
 open_corners 5_2_global_route.odb
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/5_3_route_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1
+# This build refuses the router's own layer options, so the layers are set as for global routing.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this check can only find nothing. It runs to show that.
 check_antennas -report_file $reports/5_3_antennas.rpt

@@ -2,7 +2,6 @@ source flow/open.tcl
 source flow/post_place.tcl
 open_corners 5_1_cts.odb
 set block [ord::get_db_block]
-set before [instance_names]
 
 # ROUTING LAYERS
 # M1 holds the cells' pins and rails, and M8 and M9 carry power only. The bands of M7 that the top reserves are
@@ -17,29 +16,9 @@ read_built_sdc $::env(FLOW_SDC)
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_2_congestion.rpt -verbose
 
-# TIMING ON GLOBAL ROUTES
-estimate_parasitics -global_routing
-report_corners 5_2_global_route_first
-
-# REPAIR
-# Each repair moves cells, so the nets that legalization touched are routed again.
-repair_design
-global_route -start_incremental
-legalize [instances_since $before]
-global_route -end_incremental -congestion_report_file $reports/5_2_congestion_design.rpt
-
-# The first run of this stage stayed at -36.8 ps on clock-gate enables in u_key_in for its last 600 passes and then
-# spent over 15 minutes in the last-gasp phase without a result, so the last gasp is skipped here. -max_iterations
-# did not bound the passes of the second run.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_iterations 600 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-
-# Timing repair leaves slew misses on the gate copies' enables, which a second design repair takes back.
-repair_design
-global_route -start_incremental
-legalize [instances_since $before]
-global_route -end_incremental -congestion_report_file $reports/5_2_congestion_timing.rpt
+# Timing is repaired on the extracted parasitics of the routed design, in the stage eco. On the estimates from these
+# routes the latest tenth of the clock pins came 50 to 100 ps later than on those from placement, and a repair here
+# chased that with thousands of hold buffers for over two hours.
 source flow/connect_supplies.tcl
 write_db $results/5_2_global_route.odb
 
