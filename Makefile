@@ -30,7 +30,7 @@ LIB_FILES = $(SLOW_LIBS)
 
 export RESULTS_DIR REPORTS_DIR LOG_DIR RTL_FILES PCL_BUILD_DIR LIB_FILES
 
-.PHONY: all signoff pictures synth floorplan pdn place sta cts global-route route final gds final-sta ci-flow clean FORCE
+.PHONY: all signoff pictures synth floorplan pdn place sta cts global-route route eco final gds final-sta ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: sta
@@ -43,6 +43,7 @@ sta: $(REPORTS_DIR)/sta.ok
 cts: $(RESULTS_DIR)/5_1_cts.odb
 global-route: $(RESULTS_DIR)/5_2_global_route.odb
 route: $(RESULTS_DIR)/5_3_detail_route.odb
+eco: $(RESULTS_DIR)/5_4_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 final-sta: $(REPORTS_DIR)/final_sta.ok
@@ -101,8 +102,11 @@ $(STAMP_DIR)/global_route: $(RESULTS_DIR)/5_1_cts.odb FORCE
 $(STAMP_DIR)/detail_route: $(RESULTS_DIR)/5_2_global_route.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/detail_route.tcl
 
-$(STAMP_DIR)/final: $(RESULTS_DIR)/5_3_detail_route.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/final.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)"
+$(STAMP_DIR)/eco: $(RESULTS_DIR)/5_3_detail_route.odb FORCE
+	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/eco.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)"
+
+$(STAMP_DIR)/final: $(RESULTS_DIR)/$(FINAL_INPUT) FORCE
+	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/final.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)" "FINAL_INPUT=$(FINAL_INPUT)"
 
 $(STAMP_DIR)/gds: $(RESULTS_DIR)/6_final.odb FORCE
 	@$(STAMP) $@ $(RESULTS_DIR)/6_final.def flow/gds.py
@@ -150,6 +154,9 @@ $(RESULTS_DIR)/5_2_global_route.odb: $(STAMP_DIR)/global_route
 
 $(RESULTS_DIR)/5_3_detail_route.odb: $(STAMP_DIR)/detail_route
 	$(OPENROAD) -log $(LOG_DIR)/5_3_detail_route.log flow/detail_route.tcl
+
+$(RESULTS_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco
+	$(OPENROAD) -log $(LOG_DIR)/5_4_eco.log flow/eco.tcl
 
 # FILL, NETLIST, PARASITICS AND STREAM
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final

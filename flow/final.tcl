@@ -1,12 +1,12 @@
 source flow/open.tcl
 source flow/post_place.tcl
-open_corners 5_3_detail_route.odb
+open_corners $::env(FINAL_INPUT)
 set block [ord::get_db_block]
 
 # FILL
 # Every row is filled. The decap cells draw M1 beside their rails, which can meet the routed wires, so only plain
 # fillers go in after routing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # SUPPLIES
