@@ -383,7 +383,9 @@ The hardware holds these interlocks whatever software writes:
   Otherwise fetches issued after the clamps closed would never return.
 - ``W_LOST`` blocks any write that sets ``W_EN`` until ``LOST_CLEAR`` is
   written. After a loss W's memories hold no rules, and an ordinary CTRL write
-  must not return W to service.
+  must not return W to service. An orderly power-down sets no ``W_LOST``, so
+  after it nothing in hardware holds ``W_EN`` clear. Software that took the
+  rail down reloads W before it sets ``W_EN``.
 - A load into W while W has no power or is in reset gets SLVERR. A readback
   from W while ``W_ISO`` is set, or whose return the clamps held, also gets
   SLVERR, with the DATA registers unchanged. Without this the readback would
