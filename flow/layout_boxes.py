@@ -19,7 +19,7 @@ for inst in block.getInsts():
     box = inst.getBBox()
     if master.isBlock():
         kind = "MACRO"
-    elif master.getName().startswith("TAP") or master.isEndCap():
+    elif master.getName().startswith(("TAP", "FILLER", "DECAP")) or master.isEndCap():
         continue
     elif inst.getGroup() is not None:
         kind = "CELL_W"
