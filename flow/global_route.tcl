@@ -7,7 +7,10 @@ set block [ord::get_db_block]
 # M1 holds the cells' pins and rails, and M8 and M9 carry power only. The bands of M7 that the top reserves are
 # obstructions from the floorplan.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# With a quarter of each layer held back, the routes of the clock-tree database cts-third still overflowed in 6 places
+# after the last of 50 congestion passes. With 0.15 held back they had no overflow after 11.
+set_global_routing_layer_adjustment M2-M7 0.15
 
 # The router takes the clock nets from the timer, so the constraints come first.
 estimate_parasitics -placement
