@@ -218,3 +218,43 @@ meets the slew limit but for two pipe W gate copies. Its setup stays far off:
 None of these changes is in the flow yet. The tree builder's own balancing,
 repair after the trial trees, detailed routing and the sign-off were not run
 on any of them.
+
+Sign-off run on the final database (signoff-first, cut off)
+-----------------------------------------------------------
+
+``signoff run signoff/pcl_slice.toml --record -j 10`` ran on the final
+database of route-first and was cut off, with the database, before it printed
+a verdict. Its report and ``runs/signoff.csv`` were therefore never written,
+and the figures below are those that the run had printed by then.
+
+.. list-table:: Checks that had ended
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, size, structure, design, bench (15 of 15), placement, crossings,
+       coverage, equiv, lvs (7 of 7), rtl, grid, parasitics, corners,
+       macros, gatesim (22 of 22), power, drc (3 of 3)
+   * - N/A
+     - antenna (ASAP7 has no antenna rules), frozen, rebuilt
+   * - fail
+     - slack, electrical
+   * - not reached
+     - ir, routing, clocks, sdc, mutants, goals and the rest
+
+The two failures:
+
+- slack. Setup in ``func`` at SS missed by 132.75 ps on 3,008 of 24,623
+  endpoints, worst from ``u_sched.g_read[0].read_state[53]`` to the enable of a
+  gate copy of ``u_pool``'s best-rule registers. Hold in ``func`` missed by
+  74.4 ps at FF on 946 endpoints, 55.4 ps at SS on 63 and 52.7 ps at TT on 344.
+  ``func_woff`` missed setup on 1,837 endpoints and hold at FF on 704, and
+  ``shift`` missed hold as ``func`` did.
+- electrical. 331 pins broke the slew limit at SS and 229 at TT and FF. The
+  worst was ``u_pipe_w.mem_mask[1]/SE`` at 0.718 ns against 0.32 ns, on the
+  scan-enable tree inside PD_W. No stage after the clock tree repairs design
+  rules on routed wires, and the ECO stage, which does, has not run.
+
+Neither failure points at the RTL. Both lie in the clock tree and in repair
+after routing.

@@ -32,3 +32,10 @@ place-csr-14,placement_csr,65b3fee,14,8,detailed placement,shift,867.7,0,12.7,<0
 cts-first,route_first,65b3fee,14,8,clock tree,func,-14.2,-78.7,5.9,,,,
 grt-first,route_first,65b3fee,14,8,global route before repair (run stopped),func,-117.6,-93738.0,-92.3,0,,,
 grt-second,route_first,65b3fee,14,8,global route after setup repair (hold repair unfinished),func,-40.1,-767.1,,0,,,
+grt-third,route_second,65b3fee,14,8,global route without repair,func,-117.6,-93738.0,-92.3,0,,,
+route-first,route_second,65b3fee,14,8,detailed route,func,,,,,4,,
+final-first,route_second,65b3fee,14,8,final with extracted parasitics,func,-132.8,-93616.2,-74.4,,4,,
+cts-third,route_third,65b3fee,14,8,clock tree,func,-56.5,-314.8,7.1,,,,
+cts-rc3-repaired,route_third,65b3fee,14,4,clock tree trial (stopped in hold repair),func,-51.8,,,,,,
+grt-fourth,route_third,65b3fee,14,8,global route at 0.25 held back (failed),func,,,,6,,,
+signoff-first,route_second,65b3fee,14,10,sign-off on final-first (cut off before its verdict),func,-132.75,,-74.4,,,,

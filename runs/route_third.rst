@@ -1,0 +1,150 @@
+Rebuilding the clock tree and global route
+==========================================
+
+No database of the earlier runs was kept, so these runs rebuild the design
+from a clean checkout at commit e58ec5a (RTL 65b3fee, ``CONTEXTS`` 14). The
+flow is the one that made route-first, and each stage ran under make on 8
+threads unless a row says otherwise. Synthesis to detailed placement took 24
+minutes.
+
+Clock tree (cts-third)
+----------------------
+
+``flow/cts.tcl`` is unchanged since cts-first, but it met a different placed
+database. The placed figures of place-csr-14 were not run again, and the
+earlier database could not be compared, so we do not know where the two
+placements part. The tree stage made the same 599 gate copies and then read
+worse hold before repair::
+
+    5_1_cts_tree  slow setup_wns_ps -214.6 setup_tns_ps -33900.3 hold_wns_ps -111.0 hold_tns_ps -14476.5
+                  fast setup_wns_ps 99.4   setup_tns_ps 0.0      hold_wns_ps -108.5 hold_tns_ps -30420.7
+    5_1_cts       slow setup_wns_ps -56.5  setup_tns_ps -314.8   hold_wns_ps 11.3   hold_tns_ps 0.0
+                  fast setup_wns_ps 119.9  setup_tns_ps 0.0      hold_wns_ps 7.1    hold_tns_ps 0.0
+
+.. list-table:: Clock-tree stage
+   :header-rows: 1
+
+   * - Run
+     - aclk root buffers
+     - balancing buffers
+     - hold buffers
+     - SS setup WNS after repair
+     - failing endpoints
+   * - cts-first
+     - 11
+     - 1,146
+     - 6,885
+     - -14.2
+     - 10
+   * - cts-third
+     - 9
+     - 1,861
+     - 8,154
+     - -56.5
+     - 13
+
+Setup repair again ended on the enables of the gate copies in ``u_key_in``
+(``g_entry[1].u_entry_gate.u_icg_copy_5/ENA``). The stage took 1 hour 10
+minutes, most of it in repair.
+
+Global route with a quarter of each layer held back (grt-fourth, failed)
+------------------------------------------------------------------------
+
+``make global-route`` with the committed layer adjustment of 0.25 overflowed
+on its first pass and had not cleared after the last of 50 congestion passes,
+so the router stopped the stage after 1 hour 47 minutes::
+
+    first pass   Total  4649847  1999916  43.01%  15 / 9 / 7467   wirelength 1348882 um
+    pass 50      Total  4649847  2116835  45.52%   3 / 0 / 6      wirelength 1440867 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+On the first pass M4 carried 4,907 of the 7,467 overflows, M2 1,711 and M6
+707. The routes on the same floorplan in grt-first had no overflow and
+1,004,943 um of wire.
+
+Global route with 0.15 held back (grt-fifth)
+--------------------------------------------
+
+A run of the stage's commands with 0.15 held back, on 2 threads outside make,
+had no overflow after 11 congestion passes. The stage now holds back 0.15,
+and ``make global-route`` ran it on 8 threads.
+
+RESULTS_GRT_FIFTH
+
+The demand map below is the probe's. Red tiles carry more demand than their
+share of the tracks. The band of logic under the macro columns and the
+channel between pipe A's and pipe W's macros are full, and so is the strip
+east of pipe W's macros.
+
+.. image:: pcl_slice_congestion_cts_third.png
+   :width: 480
+
+Where the demand comes from
+---------------------------
+
+We measured two things that bear on the crowding. Neither was measured on the
+earlier database, so we cannot tell whether either explains the difference
+from grt-first.
+
+- Scan chains. The stitch orders flops by location in bands of 4 um, but the
+  chains' links are long. Over the 11,323 links the half-perimeter is
+  152,053 um after global placement and 107,608 um after the tree (median
+  7.6 and 4.1 um, 90th percentile 27.3 and 23.2 um, 99th percentile 119.8 and
+  71.1 um). That is about a tenth of the whole half-perimeter after the tree,
+  957,221 um.
+- PD_W. Its fence covers 12,276 um2, of which cells fill 946 um2 (14% of the
+  area left by its macros). The always-on cells fill 46% of theirs, and the
+  fence keeps them out of PD_W's empty rows. The region's size follows from
+  its macros and from the four VDD_W bump sites that it must cover, not from
+  its cells.
+
+Chains ordered over shorter links, and a placement of pipe W's macros that
+leaves the region smaller, are the next changes to try, judged at global
+routing.
+
+Trial tree with repair (cts-rc3-repaired, stopped)
+--------------------------------------------------
+
+The trial tree cts-rc3 (runs/route_second.rst) ran once more, now through the
+stage's own repair, on the placed database of this rebuild, on 4 threads
+beside the stage of cts-third. Its change is not in the flow.
+
+.. list-table:: Trial against the committed tree, on the same placed database
+   :header-rows: 1
+
+   * - Run
+     - gate copies
+     - balancing buffers
+     - SS setup WNS before / after repair
+     - FF hold WNS before repair
+     - hold buffers
+   * - cts-third
+     - 599
+     - 1,861
+     - -214.6 / -56.5
+     - -108.5
+     - 8,154
+   * - cts-rc3-repaired
+     - 2,274
+     - 2,715
+     - -284.6 / -51.8
+     - -82.7
+     - 3,659 when stopped
+
+Setup repair ended at -51.8 ps on 52 endpoints, again on the enables of
+``u_key_in``'s gate copies. Hold repair began at -82.7 ps on 4,710 endpoints
+and from pass 1,320 stayed at -53.4 ps on ``u_pipe_w.u_port_bank.u_macro/wd_in[51]``,
+a macro input that needs about 50 ps of hold. We
+stopped it after pass 3,120, 3 hours after the stage began. The trial tree
+starts with better hold than the committed one, but hold repair made no
+progress on that pin in 1,800 passes, and we did not trace why.
+
+Not run
+-------
+
+- Detailed routing, the ECO stage, fill, extraction, the stream and the full
+  sign-off run were not run on this database. On route-first, detailed
+  routing alone took 3 hours 11 minutes for 27% less global wire.
+- The change to 0.15 has not been through detailed routing, where less
+  reserved room may show as more markers.
+- The cause of the 36% rise in global wire over grt-first is not known.
