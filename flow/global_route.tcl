@@ -19,6 +19,16 @@ read_built_sdc $::env(FLOW_SDC)
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_2_congestion.rpt -verbose
 
+# DESIGN RULES
+# On the routes of cts-third 911 pins broke the slew limit of 320 ps, by up to 269 ps, on nets that the placement
+# estimate had priced short. Repair moves cells, so the nets that legalization touched are routed again.
+set before [instance_names]
+estimate_parasitics -global_routing
+repair_design -verbose
+global_route -start_incremental
+legalize [instances_since $before]
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_design.rpt
+
 # Timing is repaired on the extracted parasitics of the routed design, in the stage eco. On the estimates from these
 # routes the latest tenth of the clock pins came 50 to 100 ps later than on those from placement, and a repair here
 # chased that with thousands of hold buffers for over two hours.
