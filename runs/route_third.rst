@@ -69,7 +69,32 @@ A run of the stage's commands with 0.15 held back, on 2 threads outside make,
 had no overflow after 11 congestion passes. The stage now holds back 0.15,
 and ``make global-route`` ran it on 8 threads.
 
-RESULTS_GRT_FIFTH
+The stage took 14 minutes and gave the same routes as the probe::
+
+    Layer   Resource  Demand  Usage (%)
+    M2        882630  415325  47.06%
+    M3       1132837  623890  55.07%
+    M4        892045  390797  43.81%
+    M5       1005258  273402  27.20%
+    M6        772584  285206  36.92%
+    M7        537077   43772   8.15%
+    [INFO GRT-0018] Total wirelength: 1370957 um
+
+    5_2_global_route  slow setup_wns_ps -121.4 setup_tns_ps -57708.8 hold_wns_ps -106.5 hold_tns_ps -1845.7
+                      fast setup_wns_ps 150.1  setup_tns_ps 0.0      hold_wns_ps -118.0 hold_tns_ps -6822.2
+    Design area 22410 um^2 57% utilization.
+
+That is 36% more wire than grt-first on the same floorplan. Against grt-third,
+the unrepaired routes of cts-first, setup is 3.8 ps worse and hold at FF
+25.7 ps worse. The worst hold paths are scan links into
+``u_pipe_a.read_key1``, whose capture clock comes 118 ps after the launch, and
+the worst setup paths end on ``u_pool``'s packet registers and the enables of
+``u_rob``'s and ``u_pool``'s gates. On these estimates 911 pins broke the slew
+limit of 320 ps, the worst by 269 ps at ``u_sched._21274_/B``. The stage now
+repairs design rules after routing, and routes again the nets that this
+moves, so it ran once more.
+
+RESULTS_GRT_SIXTH
 
 The demand map below is the probe's. Red tiles carry more demand than their
 share of the tracks. The band of logic under the macro columns and the
