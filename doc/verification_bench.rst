@@ -380,8 +380,8 @@ clamps. A loss is modelled as ``pcl_pwr_ctrl`` reports it. W's returns are
 corrupt for three cycles, then ``w_loss`` rises for one cycle with the clamps
 closed. Every expected result comes from the bench's own walk of the rule
 image. ``make check-core`` builds it with Verilator at the design's
-``CONTEXTS`` and runs it in about 10 s. It is not part of CI or of the
-sign-off runs.
+``CONTEXTS`` and runs it in about 10 s. CI runs it as its step
+``core-bench``, and the sign-off runs do not.
 
 The bench runs the reference shape with both pipes and with W off, random
 trees with back-pressure and clamp pulses, the node-read limit, 90 losses with
