@@ -1,5 +1,5 @@
 Routing the clock-tree database
-==============================
+===============================
 
 These runs take the clock-tree database of cts-first (commit 65b3fee,
 ``CONTEXTS`` 14) through global and detailed routing without timing repair,

@@ -94,7 +94,35 @@ limit of 320 ps, the worst by 269 ps at ``u_sched._21274_/B``. The stage now
 repairs design rules after routing, and routes again the nets that this
 moves, so it ran once more.
 
-RESULTS_GRT_SIXTH
+Global route with design repair (grt-sixth)
+-------------------------------------------
+
+``make global-route`` then routed, repaired design rules on the routes'
+estimates, legalized, and routed the touched nets again, in 21 minutes.
+Design repair found 139 nets over the slew limit and put 225 buffers on them::
+
+    5_2_global_route  slow setup_wns_ps -131.2 setup_tns_ps -48138.1 hold_wns_ps -106.5 hold_tns_ps -1659.4
+                      fast setup_wns_ps 150.1  setup_tns_ps 0.0      hold_wns_ps -118.0 hold_tns_ps -6312.8
+    Design area 22464 um^2 57% utilization.
+
+.. list-table:: Slew on the global routes' estimates
+   :header-rows: 1
+
+   * - Run
+     - pins over 320 ps
+     - worst slew, ps
+   * - grt-fifth
+     - 911
+     - 589.0
+   * - grt-sixth
+     - 155
+     - 642.3
+
+The repair cleared most pins but left a worse one. The worst are loads of
+``net15252``, which a BUFx5 of the placer's buffering drives from (117, 105)
+to 18 loads spread over 61 by 47 um around pipe A's macro columns, with
+42.4 fF of wire. Setup at SS lost 9.8 ps, and we did not trace which repair
+cost it. The ECO stage repairs slew again on the routed design.
 
 The demand map below is the probe's. Red tiles carry more demand than their
 share of the tracks. The band of logic under the macro columns and the
@@ -126,6 +154,27 @@ from grt-first.
 Chains ordered over shorter links, and a placement of pipe W's macros that
 leaves the region smaller, are the next changes to try, judged at global
 routing.
+
+Detailed route (route-second, stopped)
+--------------------------------------
+
+``make route`` started on grt-sixth with 10 threads, to measure the first
+pass of the router on these routes. Its first pass took 59.5 minutes with a
+peak of 33.6 GB and left 75,660 markers, against 43,736 after route-first's
+first pass. Most are on M2 to M4::
+
+    Viol/Layer       M1     M2    V2     M3    V3    M4    V4    M5   V5   M6   V6   M7
+    CutSpcTbl         0      0     0      0  1562     0   675     0  119    0    6    0
+    EOL               0   4283     0   1921     0  1143     0    99    0   13    0    0
+    Metal Spacing   661   2252     0   4693     0  1233     0   139    0   36    0    0
+    Recheck          21   3206     0   2633     0  1429     0   451    0  111    0   12
+    Short             0   9010   590   4100   101  2266    73   409   25  214   13    5
+    eolKeepOut        0  19362     0   6202     0  6004     0   512    0   74    0    0
+    Total wire length = 1197505 um.
+
+We stopped the run in its second pass. At this rate the router would need
+well over the 3 hours 11 minutes of route-first, and the markers call for
+less crowding before the next attempt rather than more passes.
 
 Trial tree with repair (cts-rc3-repaired, stopped)
 --------------------------------------------------
@@ -167,9 +216,9 @@ progress on that pin in 1,800 passes, and we did not trace why.
 Not run
 -------
 
-- Detailed routing, the ECO stage, fill, extraction, the stream and the full
-  sign-off run were not run on this database. On route-first, detailed
-  routing alone took 3 hours 11 minutes for 27% less global wire.
-- The change to 0.15 has not been through detailed routing, where less
-  reserved room may show as more markers.
+- Detailed routing went through one pass only, and the ECO stage, fill,
+  extraction, the stream and the full sign-off run did not run on this
+  database.
+- Whether the change to 0.15 adds to the router's markers was not tested,
+  since the routes at 0.25 never finished.
 - The cause of the 36% rise in global wire over grt-first is not known.

@@ -40,3 +40,5 @@ cts-rc3-repaired,route_third,65b3fee,14,4,clock tree trial (stopped in hold repa
 grt-fourth,route_third,65b3fee,14,8,global route at 0.25 held back (failed),func,,,,6,,,
 signoff-first,route_second,65b3fee,14,10,sign-off on final-first (cut off before its verdict),func,-132.75,,-74.4,,,,
 grt-fifth,route_third,65b3fee,14,8,global route at 0.15 held back,func,-121.4,-57708.8,-118.0,0,,,22410
+grt-sixth,route_third,65b3fee,14,8,global route with design repair,func,-131.2,-48138.1,-118.0,0,,,22464
+route-second,route_third,65b3fee,14,10,detailed route (stopped in pass 2),func,,,,,75660,,
