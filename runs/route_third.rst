@@ -58,8 +58,9 @@ so the router stopped the stage after 1 hour 47 minutes::
     pass 50      Total  4649847  2116835  45.52%   3 / 0 / 6      wirelength 1440867 um
     [ERROR GRT-0116] Global routing finished with congestion.
 
-On the first pass M4 carried 4,907 of the 7,467 overflows, M2 1,711 and M6
-707. The routes on the same floorplan in grt-first had no overflow and
+The first-pass line comes from a run of the stage's commands outside make,
+on 2 threads and with no congestion passes. On that pass M4 carried 4,907 of
+the 7,467 overflows, M2 1,711 and M6 707. The routes on the same floorplan in grt-first had no overflow and
 1,004,943 um of wire.
 
 Global route with 0.15 held back (grt-fifth)
@@ -69,7 +70,7 @@ A run of the stage's commands with 0.15 held back, on 2 threads outside make,
 had no overflow after 11 congestion passes. The stage now holds back 0.15,
 and ``make global-route`` ran it on 8 threads.
 
-The stage took 14 minutes and gave the same routes as the probe::
+The stage took 14 minutes and gave the same routes as that run::
 
     Layer   Resource  Demand  Usage (%)
     M2        882630  415325  47.06%
@@ -93,6 +94,14 @@ the worst setup paths end on ``u_pool``'s packet registers and the enables of
 limit of 320 ps, the worst by 269 ps at ``u_sched._21274_/B``. The stage now
 repairs design rules after routing, and routes again the nets that this
 moves, so it ran once more.
+
+The demand map below is drawn from the run outside make with 0.15 held
+back. Red tiles carry more demand than their share of the tracks. The band of
+logic under the macro columns and the channel between pipe A's and pipe W's
+macros are full, and so is the strip east of pipe W's macros.
+
+.. image:: pcl_slice_congestion_cts_third.png
+   :width: 480
 
 Global route with design repair (grt-sixth)
 -------------------------------------------
@@ -122,15 +131,8 @@ The repair cleared most pins but left a worse one. The worst are loads of
 ``net15252``, which a BUFx5 of the placer's buffering drives from (117, 105)
 to 18 loads spread over 61 by 47 um around pipe A's macro columns, with
 42.4 fF of wire. Setup at SS lost 9.8 ps, and we did not trace which repair
-cost it. The ECO stage repairs slew again on the routed design.
-
-The demand map below is the probe's. Red tiles carry more demand than their
-share of the tracks. The band of logic under the macro columns and the
-channel between pipe A's and pipe W's macros are full, and so is the strip
-east of pipe W's macros.
-
-.. image:: pcl_slice_congestion_cts_third.png
-   :width: 480
+cost it. The ECO stage, which has not run yet, repairs slew on the routed
+design.
 
 Where the demand comes from
 ---------------------------
