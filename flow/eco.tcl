@@ -88,7 +88,9 @@ dict for {name pins} [net_pins] {
 }
 puts "eco: [dict size $changed_insts] cells new or changed, wires of $rerouted nets removed"
 global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
-detailed_route -output_drc $reports/5_4_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Markers that the first detailed route left stand in the rerouted database as well, so the pass limit is the one
+# that stage has.
+detailed_route -output_drc $reports/5_4_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 24 -verbose 1
 write_db $results/5_4_eco.odb
 
 # REPORTS
