@@ -141,21 +141,27 @@ We measured two things that bear on the crowding. Neither was measured on the
 earlier database, so we cannot tell whether either explains the difference
 from grt-first.
 
-- Scan chains. The stitch orders flops by location in bands of 4 um, but the
-  chains' links are long. Over the 11,323 links the half-perimeter is
-  152,053 um after global placement and 107,608 um after the tree (median
-  7.6 and 4.1 um, 90th percentile 27.3 and 23.2 um, 99th percentile 119.8 and
-  71.1 um). That is about a tenth of the whole half-perimeter after the tree,
-  957,221 um.
+- Scan chains. The stitch orders flops by location in bands of 4 um. We
+  first measured the half-perimeter of each flop's ``SI`` net, 152,053 um
+  after global placement and 107,608 um after the tree. That figure is wrong
+  as a measure of the chains, since the scan flop has only ``QN`` and each
+  such net also carries the flop's functional loads. The 11,315 links
+  themselves, from each flop to the next in ``4_3_scan_chains.json``, total
+  22,756 um after global placement and 22,812 um after the tree (median
+  1.67 um, 90th percentile 3.4 um, 99th percentile 6.6 um, longest 135.9 um),
+  under 2% of the global routes. The chains are not a cause of the crowding.
 - PD_W. Its fence covers 12,276 um2, of which cells fill 946 um2 (14% of the
   area left by its macros). The always-on cells fill 46% of theirs, and the
   fence keeps them out of PD_W's empty rows. The region's size follows from
   its macros and from the four VDD_W bump sites that it must cover, not from
   its cells.
 
-Chains ordered over shorter links, and a placement of pipe W's macros that
-leaves the region smaller, are the next changes to try, judged at global
-routing.
+- Kinds of net. On grt-sixth's route guides (1,743,956 um in all), clock
+  nets take 6.9%, nets that reach a hold buffer 6.5% and the scan-enable
+  trees 3.0%. The rest is functional logic.
+
+A placement of pipe W's macros that leaves the region smaller is the next
+change to try, judged at global routing.
 
 Detailed route (route-second, stopped)
 --------------------------------------
