@@ -42,3 +42,4 @@ signoff-first,route_second,65b3fee,14,10,sign-off on final-first (cut off before
 grt-fifth,route_third,65b3fee,14,8,global route at 0.15 held back,func,-121.4,-57708.8,-118.0,0,,,22410
 grt-sixth,route_third,65b3fee,14,8,global route with design repair,func,-131.2,-48138.1,-118.0,0,,,22464
 route-second,route_third,65b3fee,14,10,detailed route (stopped in pass 2),func,,,,,75660,,
+route-third,route_fourth,65b3fee,14,12,detailed route (cut off in pass 13),func,,,,,255,,
