@@ -256,7 +256,7 @@ proc delay_subtree {net_name clock prefix master} {
     }
     estimate_parasitics -placement
     set now [expr {[mean_arrival clk] - [mean_arrival $clock $prefix]}]
-    if {$early - $now > 0} {
+    if {$added > 1 && $early - $now > 0} {
       set step [expr {($early - $now) / $count}]
     }
     set early $now
@@ -328,6 +328,9 @@ proc balance_skew {input_buffer sink_buffer step share macro_lead hoist} {
         $input disconnect
         $input connect $higher
         incr hoisted
+
+        # insert_buffer stops on the parasitics that the move left invalid (EST-0104).
+        estimate_parasitics -placement
       }
       continue
     }
