@@ -383,9 +383,10 @@ repair_timing -hold -hold_margin 10 -verbose
 legalize [instances_since $before]
 source flow/connect_supplies.tcl
 
+write_db $results/5_1_cts.odb
+
+# REPORTS
 estimate_parasitics -placement
 report_corners 5_1_cts
 report_clock_skew
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $results/5_1_cts.odb
+report_design_rules

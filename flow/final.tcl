@@ -59,5 +59,5 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
   > $reports/6_final_setup.rpt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1 -group_path_count 5 \
   > $reports/6_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_design_rules.rpt
+report_design_rules $reports/6_final_design_rules.rpt
 report_design_area

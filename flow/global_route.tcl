@@ -38,5 +38,5 @@ write_db $results/5_2_global_route.odb
 # REPORTS
 estimate_parasitics -global_routing
 report_corners 5_2_global_route
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_rules
 report_design_area

@@ -24,6 +24,20 @@ proc read_built_sdc {sdc} {
   set_false_path -hold -from [get_ports scan_en]
 }
 
+# In one clock-tree stage of this build report_check_types stopped on 'invalid command name "violators"' after the
+# database was complete, and make then deleted it. A failed report is printed with its trace and does not stop the
+# stage.
+proc report_design_rules {{file ""}} {
+  set command [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+  if {$file ne ""} {
+    lappend command > $file
+  }
+  if {[catch $command message]} {
+    puts "report_design_rules: FAILED: $message"
+    puts $::errorInfo
+  }
+}
+
 proc report_corners {name} {
   set file [open $::env(REPORTS_DIR)/$name.rpt w]
   foreach corner {slow fast} {
