@@ -30,8 +30,8 @@ def store(block, name, value):
 
 
 def domain_box(block, members, values):
-    """Side margins around W's macros, the top at the core's north edge, and the south edge low enough for W's cells at
-    the domain's utilization and for bump_w_sites bump sites. The lowest row of PD_W sits on a VSS rail, so the rail
+    """Side margins around W's macros, the top at the core's north edge, and the south edge low enough for W's macros
+    with their halos, W's standard cells at the domain's utilization, and bump_w_sites bump sites. The lowest row of PD_W sits on a VSS rail, so the rail
     between the domains is common and no VDD rail meets VDD_W. The box reaches half a row below that rail, because
     pdngen drops the vias of a rail that lies exactly on a region's edge (PDN-0195)."""
     core = block.getCoreArea()
@@ -43,7 +43,10 @@ def domain_box(block, members, values):
     left = core.xMin() + (left - core.xMin()) // site.getWidth() * site.getWidth()
     right = core.xMin() + -(-(right - core.xMin()) // site.getWidth()) * site.getWidth()
     top = core.yMax()
-    needed = cell_area(members) / values["domain_utilization"]
+    halo = dbu(block, values["macro_halo"])
+    cells = [inst for inst in members if not inst.getMaster().isBlock()]
+    blocked = sum((inst.getBBox().getDX() + 2 * halo) * (inst.getBBox().getDY() + 2 * halo) for inst in macros)
+    needed = blocked + cell_area(cells) / values["domain_utilization"]
     bottom = top - int(needed / (right - left))
     bottom = min(bottom, min(inst.getBBox().yMin() for inst in macros) - 4 * dbu(block, values["macro_halo"]))
     rail_pitch = 2 * site.getHeight()
