@@ -93,7 +93,7 @@ $(STAMP_DIR)/sta: $(RESULTS_DIR)/4_5_place_detail.odb FORCE
 	  "SIGNOFF_MODES=$(SIGNOFF_MODES)" "SLOW_LIBS=$(SLOW_LIBS)" "SLVT_MAX_PCT=$(SLVT_MAX_PCT)" "UNIT_MARGIN_PS=$(UNIT_MARGIN_PS)"
 
 $(STAMP_DIR)/cts: $(RESULTS_DIR)/4_5_place_detail.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/cts.tcl $(CONSTRAINTS) \
+	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/cts.tcl flow/scan_order.tcl $(CONSTRAINTS) \
 	  "FLOW_SDC=$(FLOW_SDC)" "FAST_LIBS=$(FAST_LIBS)" "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 
 $(STAMP_DIR)/global_route: $(RESULTS_DIR)/5_1_cts.odb FORCE

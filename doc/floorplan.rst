@@ -365,6 +365,15 @@ all arrivals by a chain of buffers, and a group later than that by more than a
 buffer's delay is fed one level higher. Macros are aimed 60 ps early, because
 their inputs need 50 ps of hold and their clocks come later at the fast corner.
 
+The chains were stitched by location before the tree, so most links joined
+registers on different clock nets, and a link whose capturing register is
+clocked later than its launching one needs hold buffers. Once the tree stands,
+``flow/scan_order.tcl`` reorders each chain so that the registers of one clock
+net follow each other, in the order that the stitch gave them. The head and the
+tail of each chain stay in place, so the ports, pipe W's clamps and the rule on
+synchronizer first stages hold. The new order is written to
+``5_1_scan_chains.json``, which the scan checks on the final database read.
+
 New cells join PD_W when a cell of PD_W drives them or all their loads are in
 PD_W. Legalization then fences the region, moves cells off the macros on the
 side that their domain allows, and runs detailed placement, with a second

@@ -426,7 +426,8 @@ Test
 
 Every flop is a scan flop and every clock gate is a kit ICG whose test enable
 is ``scan_en``. The flow stitches eight chains by location, each within one
-clock domain and one power domain, so no chain crosses the W boundary and none
+clock domain and one power domain, and reorders each chain by clock net once
+the clock tree stands, so no chain crosses the W boundary and none
 needs a lockup latch. No chain ends on a synchronizer's first stage.
 
 .. list-table::

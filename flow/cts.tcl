@@ -367,6 +367,9 @@ balance_skew BUFx4_ASAP7_75t_L $tree_buffer 18.0 0.7 60.0 1
 balance_skew BUFx4_ASAP7_75t_L $tree_buffer 18.0 1.0 60.0 1
 balance_skew BUFx4_ASAP7_75t_L $tree_buffer 18.0 1.0 60.0 0
 
+# SCAN ORDER
+source flow/scan_order.tcl
+
 # LEGALIZATION
 legalize [instances_since $before]
 estimate_parasitics -placement

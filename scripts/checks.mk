@@ -53,6 +53,6 @@ FINAL_DB = $(RESULTS_DIR)/6_final.odb
 .PHONY: final-checks
 
 final-checks: $(RESULTS_DIR)/6_final.gds
-	$(MAKE) checks SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) DOMAIN_DB=$(FINAL_DB) POWERDOWN_DB=$(FINAL_DB) \
+	$(MAKE) checks CHAIN_LIST=$(RESULTS_DIR)/5_1_scan_chains.json SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) DOMAIN_DB=$(FINAL_DB) POWERDOWN_DB=$(FINAL_DB) \
 	  XPROP_DB=$(FINAL_DB) CHECKS_DIR=$(CHECKS_DIR)/final
 	$(OPENDB_PYTHON) scripts/check_floorplan.py $(FINAL_DB) --floorplan $(RESULTS_DIR)/2_floorplan.odb --require-chains
