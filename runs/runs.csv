@@ -43,3 +43,11 @@ grt-fifth,route_third,65b3fee,14,8,global route at 0.15 held back,func,-121.4,-5
 grt-sixth,route_third,65b3fee,14,8,global route with design repair,func,-131.2,-48138.1,-118.0,0,,,22464
 route-second,route_third,65b3fee,14,10,detailed route (stopped in pass 2),func,,,,,75660,,
 route-third,route_fourth,65b3fee,14,12,detailed route (cut off in pass 13),func,,,,,255,,
+place-base-7,route_fifth,65b3fee,14,7,detailed placement (PD_W edge at 39.825 um),func,-10.4,,,,,,
+place-edge-7,route_fifth,65b3fee,14,7,detailed placement (PD_W edge at 50.625 um),func,3.1,0,,,,,
+cts-fourth,route_fifth,65b3fee,14,7,clock tree (baseline; 7328 hold buffers),func,-58.5,-3103.1,9.6,,,,
+cts-fifth,route_fifth,65b3fee,14,7,clock tree (edge; 4968 hold buffers; database lost),func,-3.6,-8.1,4.7,,,,
+cts-sixth,route_fifth,65b3fee,14,8,clock tree with scan order (edge; 1199 hold buffers),func,-3.7,-8.3,7.3,,,,
+grt-seventh,route_fifth,65b3fee,14,7,global route (baseline),func,-143.5,-211784.8,-85.6,0,,,22376
+grt-eighth,route_fifth,65b3fee,14,8,global route (edge with scan order),func,-36.0,-2710.2,-7.7,0,,,21512
+route-base,route_fifth,65b3fee,14,10,detailed route of grt-seventh (stopped after pass 1),func,,,,,68675,,
