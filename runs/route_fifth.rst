@@ -193,6 +193,69 @@ on grt-seventh on 10 threads while the edge build's tree ran::
 It was stopped at the end of the second pass, with about 60,600 markers, to
 free the memory for the routing of grt-eighth.
 
+Detailed route of grt-eighth (route-fourth)
+--------------------------------------------
+
+``make route`` routed grt-eighth on 12 threads in 2 hours 1 minute, with a
+peak of 34.7 GB. The markers fell much faster than on the earlier databases,
+and from pass 8 to the last of the stage's 24 passes the same four stood:
+
+.. list-table:: Markers after each pass
+   :header-rows: 1
+
+   * - Pass
+     - route-first
+     - route-third
+     - route-fourth
+     - minutes (route-fourth)
+   * - 0
+     - 43,736
+     - 75,660
+     - 54,617
+     - 29
+   * - 1
+     - 10,141
+     - 30,252
+     - 15,339
+     - 36
+   * - 2
+     - 9,107
+     - 29,418
+     - 13,214
+     - 23
+   * - 3
+     - 536
+     - 5,517
+     - 1,164
+     - 14
+   * - 4
+     - 51
+     - 2,637
+     - 222
+     - 4
+   * - 5
+     - 13
+     - 1,774
+     - 34
+     - 1
+   * - 8 to 24
+     - 4
+     - 935 (pass 8)
+     - 4
+     - under 4 each
+
+The four are the M4 spacing markers that route-first left, at
+``read_data[0]`` of the lower node bank of each stacked pair, against the
+upper macro::
+
+    violation type: Metal Spacing
+        srcs: inst:u_pipe_a.g_node_bank\[1\].u_node_bank.u_macro net:u_pipe_a.g_node_bank\[0\].u_node_bank.read_data\[0\]
+        bbox = (18.8560, 100.8000) - (18.8800, 100.8480) on Layer M4
+
+The routed design has 839,514 um of wire (M2 151,805, M3 261,598, M4 220,722,
+M5 77,013, M6 126,148, M7 2,226 um) and 1,041,865 vias. ``check_antennas``
+found no violation, which it cannot find with ASAP7's rules.
+
 Not run
 -------
 
@@ -203,3 +266,6 @@ Not run
   missing. The probe's counts are register inputs within 10 ps of their
   hold check, not the repair's own endpoint list.
 - The cause of the ``report_check_types`` failure was not found.
+- route-fourth's database has not been through the ECO stage, fill,
+  extraction, the stream, the project's final checks or the sign-off. No
+  timing figure on its routes was taken.

@@ -50,4 +50,5 @@ cts-fifth,route_fifth,65b3fee,14,7,clock tree (edge; 4968 hold buffers; database
 cts-sixth,route_fifth,65b3fee,14,8,clock tree with scan order (edge; 1199 hold buffers),func,-3.7,-8.3,7.3,,,,
 grt-seventh,route_fifth,65b3fee,14,7,global route (baseline),func,-143.5,-211784.8,-85.6,0,,,22376
 grt-eighth,route_fifth,65b3fee,14,8,global route (edge with scan order),func,-36.0,-2710.2,-7.7,0,,,21512
-route-base,route_fifth,65b3fee,14,10,detailed route of grt-seventh (stopped after pass 1),func,,,,,68675,,
+route-base,route_fifth,65b3fee,14,10,detailed route of grt-seventh (stopped in pass 1; markers after pass 0),func,,,,,68675,,
+route-fourth,route_fifth,65b3fee,14,12,detailed route of grt-eighth,func,,,,,4,,
