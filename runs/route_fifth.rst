@@ -179,7 +179,10 @@ Two probes of global routing alone, outside the flow (0.15 held back, 10
 congestion passes, no timing), gave 881,697 um on the edge build's placed
 database and 928,711 um on its tree before repair. Against grt-eighth's
 983,328 um, the tree, its repair and the design-rule repair together add
-about 100,000 um. grt-seventh carries 350,375 um more than grt-eighth.
+about 100,000 um. grt-seventh carries 350,375 um more than grt-eighth. A
+third probe on cts-sixth's database, with 0.30 held back, left 2 overflows on
+M6 after its 10 passes, with 1,039,188 um of wire, so the stage could hold
+back more again.
 
 Detailed route of the baseline (stopped)
 ----------------------------------------
@@ -256,6 +259,39 @@ The routed design has 839,514 um of wire (M2 151,805, M3 261,598, M4 220,722,
 M5 77,013, M6 126,148, M7 2,226 um) and 1,041,865 vias. ``check_antennas``
 found no violation, which it cannot find with ASAP7's rules.
 
+Final database (final-second)
+-----------------------------
+
+``make gds`` then filled the rows (520,855 fillers), renamed 1,035 clock
+delay buffers off the names of their nets, extracted the routed design and
+streamed it, in 11 minutes. Its own timing, both corners in one session, on
+the flow's SDC, without the ECO stage::
+
+    6_final  slow setup_wns_ps -97.9 setup_tns_ps -11736.2 hold_wns_ps -7.2 hold_tns_ps -17.2
+             fast setup_wns_ps 211.1 setup_tns_ps 0.0      hold_wns_ps -9.8 hold_tns_ps -54.3
+
+.. list-table:: Final timing on the flow's SDC
+   :header-rows: 1
+
+   * - Figure
+     - final-first (route-first)
+     - final-second (route-fourth)
+   * - SS setup WNS / TNS
+     - -132.8 / -93,616.2 ps
+     - -97.9 / -11,736.2 ps
+   * - SS hold WNS
+     - -55.4 ps
+     - -7.2 ps
+   * - FF hold WNS / TNS
+     - -74.4 / -19,027.6 ps
+     - -9.8 / -54.3 ps
+
+The worst setup paths again end on the enables of the reorder buffer's gates
+(``u_rob.g_entry[39].u_result_gate.u_icg``), and the worst hold paths on pipe
+W's return registers (``u_pipe_w.ret_word[127]``). The design-rule report
+lists 75 slew misses at the slow corner, the worst 53.6 ps over the 320 ps
+limit at ``place14503/A``.
+
 Not run
 -------
 
@@ -266,6 +302,4 @@ Not run
   missing. The probe's counts are register inputs within 10 ps of their
   hold check, not the repair's own endpoint list.
 - The cause of the ``report_check_types`` failure was not found.
-- route-fourth's database has not been through the ECO stage, fill,
-  extraction, the stream, the project's final checks or the sign-off. No
-  timing figure on its routes was taken.
+- final-second has not been through the ECO stage or a full sign-off run.

@@ -52,3 +52,4 @@ grt-seventh,route_fifth,65b3fee,14,7,global route (baseline),func,-143.5,-211784
 grt-eighth,route_fifth,65b3fee,14,8,global route (edge with scan order),func,-36.0,-2710.2,-7.7,0,,,21512
 route-base,route_fifth,65b3fee,14,10,detailed route of grt-seventh (stopped in pass 1; markers after pass 0),func,,,,,68675,,
 route-fourth,route_fifth,65b3fee,14,12,detailed route of grt-eighth,func,,,,,4,,
+final-second,route_fifth,65b3fee,14,14,final with extracted parasitics,func,-97.9,-11736.2,-9.8,,4,,
