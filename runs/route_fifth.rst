@@ -292,6 +292,24 @@ W's return registers (``u_pipe_w.ret_word[127]``). The design-rule report
 lists 75 slew misses at the slow corner, the worst 53.6 ps over the 320 ps
 limit at ``place14503/A``.
 
+Sign-off slack on final-second (signoff-partial)
+------------------------------------------------
+
+``signoff run signoff/pcl_slice.toml --only slack,routing,clocks`` started on
+final-second 12 minutes before the end of the session. Its slack check
+finished in 883 s (43 of 54 items passed, all misses open under the pending
+row)::
+
+    fail setup/func/SS: -0.097885 ns (at least 0), u_sched.g_wb[0].mask[0]$_DFF_P_/QN to u_rob.g_entry[39].u_result_gate.u_icg/ENA; 482 of 24623 endpoints miss
+    fail hold/func/SS: -0.007418 ns (at least 0), key_data[0] to u_key_in.admit_key0[0]$_DFF_P_/D; 4 of 24620 endpoints miss
+    fail hold/func/FF: -0.009806 ns (at least 0), u_pipe_w.cut_high[87]$_DFF_P_/QN to u_pipe_w.ret_word[127]$_SDFF_PP0_/D; 13 of 24620 endpoints miss
+
+Its routing and clocks checks had not ended at the stop, and no verdict was
+printed. ``make final-checks`` on the same database had passed the scan shift
+through all 8 reordered chains, the four-state runs, the Vt share (SLVT 0.5%
+of 63,573 instances) and the PD_W membership checks, and had not finished the
+power-down simulation and the floorplan check.
+
 Not run
 -------
 

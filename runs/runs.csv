@@ -53,3 +53,4 @@ grt-eighth,route_fifth,65b3fee,14,8,global route (edge with scan order),func,-36
 route-base,route_fifth,65b3fee,14,10,detailed route of grt-seventh (stopped in pass 1; markers after pass 0),func,,,,,68675,,
 route-fourth,route_fifth,65b3fee,14,12,detailed route of grt-eighth,func,,,,,4,,
 final-second,route_fifth,65b3fee,14,14,final with extracted parasitics,func,-97.9,-11736.2,-9.8,,4,,
+signoff-partial,route_fifth,65b3fee,14,10,sign-off slack on final-second (routing and clocks cut off),func,-97.885,,-9.806,,,,
