@@ -1,6 +1,8 @@
 source flow/open.tcl
 source flow/post_place.tcl
+source flow/names.tcl
 open_corners 5_3_detail_route.odb
+puts "eco: [rename_cells_off_nets] cells renamed off the names of nets"
 set block [ord::get_db_block]
 set before [instance_names]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -40,8 +42,12 @@ read_built_sdc $::env(FLOW_SDC)
 report_corners 5_4_eco_before
 
 # REPAIR
-# The resizer estimates the nets that it changes from placement, and keeps the extracted figures of the others.
+# repair_timing estimates the nets that it changes by the incremental global router, and keeps the extracted figures
+# of the others.
 global_route -start_incremental
+# repair_design runs without a parasitics source (EST-0027), so the few buffers that it adds see no wire until the
+# final extraction. With the routed source it estimates every net from the stored guides first, and stops on some
+# two-pin nets inside one gcell (RSZ-0074).
 repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp -max_passes 200 -verbose
 repair_timing -hold -hold_margin 8 -max_passes 400 -verbose
@@ -88,14 +94,4 @@ dict for {name pins} [net_pins] {
 }
 puts "eco: [dict size $changed_insts] cells new or changed, wires of $rerouted nets removed"
 global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
-# Markers that the first detailed route left stand in the rerouted database as well, so the pass limit is the one
-# that stage has.
-detailed_route -output_drc $reports/5_4_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 24 -verbose 1
-write_db $results/5_4_eco.odb
-
-# REPORTS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_4_eco.spef
-read_spef -corner slow $results/5_4_eco.spef
-read_spef -corner fast $results/5_4_eco.spef
-report_corners 5_4_eco
+write_db $results/5_4_eco_repair.odb

@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/post_place.tcl
+source flow/names.tcl
 open_corners $::env(FINAL_INPUT)
 set block [ord::get_db_block]
 
@@ -14,21 +15,7 @@ global_connect
 source flow/connect_supplies.tcl
 
 # NAMES
-# insert_buffer gives a clock delay buffer and its output net the same name, which Yosys cannot read back from the
-# netlist. Such cells are renamed.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    set suffix 0
-    while {[$block findInst ${name}_cell$suffix] ne "NULL" || [$block findNet ${name}_cell$suffix] ne "NULL"} {
-      incr suffix
-    }
-    $inst rename ${name}_cell$suffix
-    incr renamed
-  }
-}
-puts "final: $renamed cells renamed off the names of nets"
+puts "final: [rename_cells_off_nets] cells renamed off the names of nets"
 
 # DATABASE, DEF AND NETLIST
 # Both are written before extraction, which drops the router's patches.
