@@ -102,11 +102,8 @@ $(STAMP_DIR)/global_route: $(RESULTS_DIR)/5_1_cts.odb FORCE
 $(STAMP_DIR)/detail_route: $(RESULTS_DIR)/5_2_global_route.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/detail_route.tcl
 
-$(STAMP_DIR)/eco_repair: $(RESULTS_DIR)/5_3_detail_route.odb FORCE
+$(STAMP_DIR)/eco: $(RESULTS_DIR)/5_3_detail_route.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/eco.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)"
-
-$(STAMP_DIR)/eco: $(RESULTS_DIR)/5_4_eco_repair.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/eco_route.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)"
 
 $(STAMP_DIR)/final: $(RESULTS_DIR)/$(FINAL_INPUT) FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/final.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)" "FINAL_INPUT=$(FINAL_INPUT)"
@@ -158,11 +155,8 @@ $(RESULTS_DIR)/5_2_global_route.odb: $(STAMP_DIR)/global_route
 $(RESULTS_DIR)/5_3_detail_route.odb: $(STAMP_DIR)/detail_route
 	$(OPENROAD) -log $(LOG_DIR)/5_3_detail_route.log flow/detail_route.tcl
 
-$(RESULTS_DIR)/5_4_eco_repair.odb: $(STAMP_DIR)/eco_repair
-	$(OPENROAD) -log $(LOG_DIR)/5_4_eco_repair.log flow/eco.tcl
-
 $(RESULTS_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco
-	$(OPENROAD) -log $(LOG_DIR)/5_4_eco.log flow/eco_route.tcl
+	$(OPENROAD) -log $(LOG_DIR)/5_4_eco.log flow/eco.tcl
 
 # FILL, NETLIST, PARASITICS AND STREAM
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final

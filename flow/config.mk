@@ -55,8 +55,9 @@ PLACE_PAD = 1
 FLOW_SDC = constraints/pcl_slice_flow.sdc
 
 # ROUTING
-# The final stage fills and extracts the routed design. FINAL_INPUT = 5_4_eco.odb puts the stage eco in between.
-FINAL_INPUT ?= 5_3_detail_route.odb
+# The final stage fills and extracts the routed design after the ECO stage. FINAL_INPUT = 5_3_detail_route.odb leaves
+# the ECO out.
+FINAL_INPUT ?= 5_4_eco.odb
 
 # TIMING
 SIGNOFF_MODES = func func_woff shift

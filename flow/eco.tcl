@@ -94,4 +94,16 @@ dict for {name pins} [net_pins] {
 }
 puts "eco: [dict size $changed_insts] cells new or changed, wires of $rerouted nets removed"
 global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
-write_db $results/5_4_eco_repair.odb
+# The router runs in the session that removed the wires. Started from a saved copy of this database, it ended its
+# first pass with 4.5 million markers and then stopped on broken nets that the repair had not touched.
+# Markers that the first detailed route left stand here as well, so the pass limit is the one that stage has.
+detailed_route -output_drc $reports/5_4_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 24 -verbose 1
+write_db $results/5_4_eco.odb
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_4_eco.spef
+read_spef -corner slow $results/5_4_eco.spef
+read_spef -corner fast $results/5_4_eco.spef
+report_corners 5_4_eco
+report_design_rules $reports/5_4_design_rules.rpt
