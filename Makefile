@@ -103,7 +103,7 @@ $(STAMP_DIR)/detail_route: $(RESULTS_DIR)/5_2_global_route.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/detail_route.tcl
 
 $(STAMP_DIR)/eco: $(RESULTS_DIR)/5_3_detail_route.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/eco.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)"
+	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)"
 
 $(STAMP_DIR)/final: $(RESULTS_DIR)/$(FINAL_INPUT) FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/final.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)" "FINAL_INPUT=$(FINAL_INPUT)"
@@ -157,6 +157,7 @@ $(RESULTS_DIR)/5_3_detail_route.odb: $(STAMP_DIR)/detail_route
 
 $(RESULTS_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco
 	$(OPENROAD) -log $(LOG_DIR)/5_4_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(LOG_DIR)/5_4_eco_apply.log flow/eco_apply.tcl
 
 # FILL, NETLIST, PARASITICS AND STREAM
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final

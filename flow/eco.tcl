@@ -23,46 +23,27 @@ report_corners 5_4_eco_before
 # Only threshold-voltage swaps, whose twins have the same outline and pins, so the routes stay as they are. A round
 # with new buffers and resized cells rerouted its 491 changed nets in the same session, and the router stood at
 # 1.7 million markers and 43 GB halfway through its first pass. Hold and slew misses need such a round and stay open.
-# repair_timing estimates the nets of the swapped cells by the incremental global router, and keeps the extracted
-# figures of the others.
+# swapMaster marks the cell's nets dirty in the global router, which crashes unless an incremental round is open
+# (signal 11 in GlobalRouter::addDirtyNet). With the round open the repair removes the wires of 462 nets and half of
+# the routed length, so this session only chooses the swaps, and flow/eco_apply.tcl makes them on the routed
+# database.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_passes 200 -verbose
-global_route -end_incremental
 
-# Each swapped cell must keep its outline and every pin shape, or its wires no longer meet it.
-proc shapes {master} {
-  set found [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend found [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $found
-}
-
+set file [open $results/5_4_eco_swaps.txt w]
 set swapped 0
 foreach inst [$block getInsts] {
   set old [dict get $masters_before [$inst getName]]
   set new [$inst getMaster]
   if {$old ne $new} {
-    if {[shapes $old] ne [shapes $new]} {
-      error "eco: [$inst getName] went from [$old getName] to [$new getName], whose outline or pins differ"
-    }
+    puts $file "[$inst getName] [$new getName]"
     incr swapped
   }
 }
+close $file
 if {[llength [$block getInsts]] != [dict size $masters_before]} {
   error "eco: the repair added or removed cells"
 }
-puts "eco: $swapped cells swapped to a faster twin"
-write_db $results/5_4_eco.odb
-
-# REPORTS
-# The wires are those of the extraction above.
-read_spef -corner slow $results/5_4_eco_before.spef
-read_spef -corner fast $results/5_4_eco_before.spef
-report_corners 5_4_eco
-report_design_rules $reports/5_4_design_rules.rpt
+puts "eco: $swapped swaps chosen"
+report_corners 5_4_eco_estimate
