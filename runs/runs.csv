@@ -54,3 +54,6 @@ route-base,route_fifth,65b3fee,14,10,detailed route of grt-seventh (stopped in p
 route-fourth,route_fifth,65b3fee,14,12,detailed route of grt-eighth,func,,,,,4,,
 final-second,route_fifth,65b3fee,14,14,final with extracted parasitics,func,-97.9,-11736.2,-9.8,,4,,
 signoff-partial,route_fifth,65b3fee,14,10,sign-off slack on final-second (routing and clocks cut off),func,-97.885,,-9.806,,,,
+signoff-second,eco_first,65b3fee,14,6,full sign-off on final-second in every mode,func,-97.885,-11740,-9.806,,4,,
+eco-swap-first,eco_first,65b3fee,14,8,ECO threshold-voltage swaps with the incremental router (190 swaps; wires of 462 nets lost; not used),func,-8.7,-45.4,-9.8,,,,
+eco-swap-second,eco_first,65b3fee,14,8,ECO threshold-voltage swaps applied to the routed database (190 swaps; routes unchanged),func,-8.7,-45.4,-9.8,,,,
