@@ -211,3 +211,61 @@ The applying session first failed on names with escaped brackets, which a
 Tcl list read strips. After that fix we ran it alone on the swap list of the
 unchanged first session, and renewed the stage's stamp by its own script,
 rather than repeat the 18 minutes of the first session.
+
+Final database after the swaps (final-third)
+--------------------------------------------
+
+``make gds`` then filled, extracted and streamed the swapped database in
+11 minutes. Its DEF has the size of final-second's (166,169,564 against
+166,168,480 bytes). Its own timing, both corners in one session, on the
+flow's SDC::
+
+    slow setup_wns_ps -8.7 setup_tns_ps -45.4 hold_wns_ps -7.2 hold_tns_ps -17.2
+    fast setup_wns_ps 213.2 setup_tns_ps 0.0 hold_wns_ps -9.8 hold_tns_ps -54.3
+
+.. list-table:: Before and after the ECO, flow SDC
+   :header-rows: 1
+
+   * - Figure
+     - final-second
+     - final-third
+   * - SS setup WNS
+     - -97.9 ps
+     - -8.7 ps
+   * - SS setup TNS
+     - -11,736.2 ps
+     - -45.4 ps
+   * - SS hold WNS
+     - -7.2 ps
+     - -7.2 ps
+   * - FF hold WNS
+     - -9.8 ps
+     - -9.8 ps
+   * - Cells swapped to SLVT
+     - 0
+     - 190
+   * - Routed nets, wire
+     - 64,568, 10,733,804 dbu
+     - the same
+
+The layout picture in the README is now that of final-third.
+
+What failed or was not checked
+------------------------------
+
+- signoff-second is the full run. On final-third we ran only
+  ``--only slack,electrical``, for lack of time before the stop.
+- The swaps repair none of the hold misses (-7.2 ps at SS, -9.8 ps at FF)
+  or the 75 slew misses at SS. Rounds with new cells could not be routed
+  again, and the cause of the router's millions of markers was not found.
+- The IR, clock-slew and routing misses need changes to the grid, the tree
+  stage and the floorplan, and with them a rebuild. None was made here.
+- ``make final-checks`` did not run on final-third. On final-second the
+  scan shift, four-state, Vt and PD_W checks passed (runs/route_fifth.rst),
+  and the power-down simulation passed in this session::
+
+      POWERDOWN PASS: 600 results match, 268 while W was off, no unknown at 9946 always-on flop bits or the outputs, W restarted
+
+  The floorplan check did not run on a routed database.
+- The CI dry run passed all seven steps at commit 639d4ff. Later commits
+  change the ECO stage, which CI does not run, and the records.
