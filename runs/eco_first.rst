@@ -250,22 +250,41 @@ flow's SDC::
 
 The layout picture in the README is now that of final-third.
 
+``signoff run --only slack,electrical`` on final-third (signoff-third,
+partial) agrees::
+
+    fail setup/func/SS: -0.008717 ns (at least 0), u_pwr_ctrl.ctrl_w_iso$_SDFF_PP1_/QN to u_pool.g_context[0].u_packet1_gate.u_icg_copy_1/ENA; 10 of 24623 endpoints miss, by 0.04539 ns in all
+    SIGNOFF PARTIAL pcl_slice (not signed off): 0 passed; open: slack, electrical; ...
+
+Slack passed 44 of its 54 items against 43 on final-second, since setup in
+func_woff now passes. The hold items and the 75 slew misses at SS are those
+of final-second.
+
+``make final-checks`` on final-third passed the scan shift through all 8
+chains, the four-state runs, the Vt share (SLVT 0.8% of 63,573 instances)
+and the PD_W checks::
+
+    SCAN SHIFT PASS: 8 chains shifted 4106 cycles at 10 ns, w_pwr_req high throughout
+    XPROP PASS: no control output unknown in 39822 cycles from reset, 400 results match
+    VT PASS: SLVT 0.8% of 63573 instances (limit 35%); LVT 63057, SLVT 516
+
 What failed or was not checked
 ------------------------------
 
 - signoff-second is the full run. On final-third we ran only
-  ``--only slack,electrical``, for lack of time before the stop.
+  ``--only slack,electrical``, for lack of time before the stop, so its
+  routing, IR, clock and DRC figures are those of final-second.
 - The swaps repair none of the hold misses (-7.2 ps at SS, -9.8 ps at FF)
   or the 75 slew misses at SS. Rounds with new cells could not be routed
   again, and the cause of the router's millions of markers was not found.
 - The IR, clock-slew and routing misses need changes to the grid, the tree
   stage and the floorplan, and with them a rebuild. None was made here.
-- ``make final-checks`` did not run on final-third. On final-second the
-  scan shift, four-state, Vt and PD_W checks passed (runs/route_fifth.rst),
-  and the power-down simulation passed in this session::
+- The power-down simulation and the floorplan check of ``make
+  final-checks`` had not ended on final-third at the stop. The power-down
+  simulation passed on final-second in this session::
 
       POWERDOWN PASS: 600 results match, 268 while W was off, no unknown at 9946 always-on flop bits or the outputs, W restarted
 
-  The floorplan check did not run on a routed database.
+  The floorplan check has not run on a routed database.
 - The CI dry run passed all seven steps at commit 639d4ff. Later commits
   change the ECO stage, which CI does not run, and the records.

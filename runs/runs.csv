@@ -57,3 +57,5 @@ signoff-partial,route_fifth,65b3fee,14,10,sign-off slack on final-second (routin
 signoff-second,eco_first,65b3fee,14,6,full sign-off on final-second in every mode,func,-97.885,-11740,-9.806,,4,,
 eco-swap-first,eco_first,65b3fee,14,8,ECO threshold-voltage swaps with the incremental router (190 swaps; wires of 462 nets lost; not used),func,-8.7,-45.4,-9.8,,,,
 eco-swap-second,eco_first,65b3fee,14,8,ECO threshold-voltage swaps applied to the routed database (190 swaps; routes unchanged),func,-8.7,-45.4,-9.8,,,,
+final-third,eco_first,65b3fee,14,12,final with extracted parasitics after the ECO swaps,func,-8.7,-45.4,-9.8,,4,,
+signoff-third,eco_first,65b3fee,14,12,sign-off slack and electrical on final-third (partial),func,-8.717,-45.39,-9.806,,,,
