@@ -58,9 +58,14 @@ Macro columns
 
 ``flow/place_macros.py`` finds each pipe's macros by master name under
 ``u_pipe_a`` and ``u_pipe_w``. Node banks 0 and 1 are stacked in the first
-column and banks 2 and 3 in the second, so that each stack is 84 um tall like a
-rule bank. The address rule bank takes the third column and the port rule bank
-the fourth.
+column and banks 2 and 3 in the second, 0.96 um apart, so that each stack is
+84.96 um tall, about as tall as a rule bank. The address rule bank takes the
+third column and the port rule bank the fourth.
+
+The gap between the banks of a stack is there for the router. The upper bank's
+``read_data[0]`` pin lies 48 nm above the macro's lower edge on M4, and with
+the two banks abutting, the lower bank's M4 obstruction stood too close to it.
+Run route-fourth left four M4 spacing markers there, one at each stack.
 
 The fakeram pins are all on the macro's west edge on M4. The first and third
 columns are therefore mirrored (MY) and the second and fourth are not (R0), so

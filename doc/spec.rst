@@ -494,11 +494,11 @@ pool and the two pipes to the reorder buffer in the east.
      +----------------------------------------------------------------------+
        west: keys        south: AXI4-Lite, power handshake        east: results
 
-- Each pipe's macros stand in a row of 84 um high columns along the north edge.
-  The node banks are stacked in pairs (N01, N23), each pair as high as one rule
-  bank. Columns face each other in pairs (MY and R0) across a channel of about
-  16 um, so their pins face the logic. Halos are about 2 um, with soft
-  blockages at the channel mouths.
+- Each pipe's macros stand in a row of columns about 85 um high along the
+  north edge. The node banks are stacked in pairs (N01, N23) with a gap of
+  0.96 um, each pair about as high as one rule bank. Columns face each other in
+  pairs (MY and R0) across a channel of about 16 um, so their pins face the
+  logic. Halos are about 2 um, with soft blockages at the channel mouths.
 - PD_W is one rectangle in the north-east that holds W's six macros and logic
   and at least four bump sites. It does not reach the west, east or south
   edges, so no port or always-on path has to cross it. Every cell placed inside

@@ -7,6 +7,9 @@ set core_margin 2.16
 set macro_halo 2.0
 set macro_channel 16.0
 set channel_mouth 12.0
+# The upper bank of a stack keeps its lowest M4 pin 48 nm above its own edge, too close to the lower bank's
+# obstruction when the two abut.
+set macro_stack_gap 0.96
 
 # POWER DOMAIN W
 set domain_east_strip 24.0

@@ -43,6 +43,7 @@ def place_pipe(block, pipe, west, values):
     core = block.getCoreArea()
     column_width = max(inst.getMaster().getWidth() for column in pipe_columns(block, pipe) for inst in column)
     channel = dbu(block, values["macro_channel"])
+    stack_gap = dbu(block, values["macro_stack_gap"])
     back_gap = 2 * dbu(block, values["macro_halo"])
     # Macro origins on the M4 pitch keep their pins on the M4 tracks, and in x on whole sites and M5 tracks.
     y_grid = dbu(block, 0.048)
@@ -53,9 +54,9 @@ def place_pipe(block, pipe, west, values):
     for index, column in enumerate(pipe_columns(block, pipe)):
         orient = "MY" if index % 2 == 0 else "R0"
         column_x = snap(x, x_grid)
-        y = top
+        y = top + stack_gap
         for inst in column:
-            y -= inst.getMaster().getHeight()
+            y -= inst.getMaster().getHeight() + stack_gap
             place(inst, column_x, y, orient)
         if index % 2 == 0:
             channels.append((column_x + column_width, y, column_x + column_width + channel, top))

@@ -82,7 +82,7 @@ def utilization(report, block, values):
 
 # MACROS
 def macro_columns(report, block, values):
-    """Each pipe: four columns along the north edge, node banks stacked in pairs, columns facing in pairs (MY, R0)."""
+    """Each pipe: four columns along the north edge, node banks stacked in pairs a set gap apart, columns facing in pairs (MY, R0)."""
     core = block.getCoreArea()
     channel = dbu(block, values["macro_channel"])
     easts = {}
@@ -101,7 +101,8 @@ def macro_columns(report, block, values):
         for index, x in enumerate(xs):
             column = sorted(columns[x], key=lambda inst: inst.getBBox().yMin())
             top = column[-1].getBBox().yMax()
-            stacked = all(lower.getBBox().yMax() == upper.getBBox().yMin() for lower, upper in zip(column, column[1:]))
+            gap = dbu(block, values["macro_stack_gap"])
+            stacked = all(upper.getBBox().yMin() - lower.getBBox().yMax() == gap for lower, upper in zip(column, column[1:]))
             report.item(f"macros/{pipe}/column{index}/north", stacked and core.yMax() - top < dbu(block, 0.1) and top <= core.yMax(),
                         f"{len(column)} macro(s) from y {um(column[0].getBBox().yMin())} to {um(top)}, core top {um(core.yMax())}")
             wanted = "MY" if index % 2 == 0 else "R0"
