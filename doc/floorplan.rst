@@ -229,14 +229,15 @@ over the whole die, so that PD_W's VSS straps line up with those outside it.
      - VDD 0.3 um and VSS 0.492 um from the core's west edge
    * - M6
      - horizontal
-     - 0.288
+     - 0.576
      - 5.4
-     - VDD 0.513 um and VSS 0.897 um above the core's south edge
+     - VDD 0.513 um and VSS 1.513 um above the core's south edge
    * - M7
      - vertical
      - 0.544
      - 24
-     - VDD and VSS 3 um either side of the middle of each gap between bands
+     - two pairs in each gap between bands, VDD 3 um west and VSS 3 um east of
+       its middle, VDD 6 um east and VSS 6.5 um west of it
    * - M8
      - horizontal
      - 1.96
@@ -324,12 +325,26 @@ of it on VDD_W.
      - 1.02%
      - 0.63%
      - 2.08%
+   * - fp-logic-62
+     - as fp-synthesized, with the logic at 62 mW
+     - 2.60%
+     - 2.63%
+     - 2.83%
+   * - fp-pairs-62
+     - as fp-logic-62, two M7 pairs in 24 um, stacked banks 0.96 um apart
+     - 1.86%
+     - 2.33%
+     - 2.50%
+   * - fp-m6-62
+     - as fp-pairs-62, M6 0.576 um
+     - 1.60%
+     - 2.28%
+     - 2.33%
 
 The loads of run fp-final are 43.9 mW on VDD, 25.1 mW on VDD_W and 69.0 mW on
 VSS. The worst drop is 15.1 mV on VSS at pipe A's north-west node bank, the
-corner farthest from VSS bumps, against a limit of 16.8 mV. We keep one M7 pair
-in each 24 um: the second pair gains only 0.13% on VSS and costs another 8% of
-the M7 tracks that the bands leave. VDD_W, which the design review found short
+corner farthest from VSS bumps, against a limit of 16.8 mV. At 25 mW of logic
+the second M7 pair gained only 0.13% on VSS, so the grid first had one. VDD_W, which the design review found short
 of the limit with two or three bumps, has 0.70% with four. With the logic at
 15 mW (run fp-final-15) the drops are 1.00%, 0.70% and 2.14%, so the macros
 set the worst case.
@@ -341,6 +356,18 @@ and its worst drop is 14.6 mV on VSS at the same node bank.
 The analysis leaves out the logic's real placement, the macros' own grids
 inside their LEFs, and the top's drop. The sign-off IR check at the workload's
 power replaces these figures.
+
+The routed design draws far more than that estimate. The sign-off IR check of
+run signoff-second found 62.6 mW on VDD and 43.3 mW on VDD_W at the workload's
+power, 62 mW of it in the logic, and a drop of 4.33% on VSS at pipe A's
+north-west node bank. The current of that macro reaches the grid through its
+M5 and M6 straps and runs along M6 to the nearest VSS strap on M7, which stood
+8 um east of the macro. Two pairs of M7 straps in each gap halve that distance
+for every cell and put an M7 strap of each net over each macro column. At
+62 mW of logic they take the grid-only drop on VSS from 2.83% to 2.50% (runs
+fp-logic-62 and fp-pairs-62), for another 8% of the M7 tracks that the bands
+leave. M6 straps of twice the platform's width take it to 2.33% (run
+fp-m6-62), for another 11% of the M6 tracks.
 
 Clock trees
 -----------

@@ -37,7 +37,8 @@ set pin_length 0.4
 
 # POWER GRID
 set m7_width 0.544
-set m7_from_gap_centre 3.0
+# Two VDD and VSS pairs in each gap between bands, as offsets of the VDD and the VSS strap from the gap's centre
+set m7_pairs {{-3.0 3.0} {6.0 -6.5}}
 set m8_width 1.96
 set m8_pitch 6.0
 set m9_width 3.9

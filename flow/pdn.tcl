@@ -37,8 +37,9 @@ set m7_first [um [lindex [$m7_grid getGridX] 0]]
 set m7_pitch [expr {[um [lindex [$m7_grid getGridX] 1]] - $m7_first}]
 set gap_centre [expr {$m7_first + $band_offset - ($band_period - $band_width) / 2.0 - $m7_pitch / 2.0}]
 set centres(M7) {}
-foreach distance $m7_from_gap_centre {
-  lappend centres(M7) [on_track M7 [expr {$gap_centre - $distance}]] [on_track M7 [expr {$gap_centre + $distance}]]
+foreach pair $m7_pairs {
+  lassign $pair power ground
+  lappend centres(M7) [on_track M7 [expr {$gap_centre + $power}]] [on_track M7 [expr {$gap_centre + $ground}]]
 }
 
 # pdngen wants a pitch of at least twice the distance from a VDD strap to its VSS strap, so the VSS strap of M8 and
@@ -49,9 +50,10 @@ set centres(M9) [list $centre(M9) [on_track M9 [expr {$centre(M9) + $m9_pitch / 
 set centre(M8) [on_track M8 [expr {[lindex $core_origin 1] + 1.0}]]
 set centres(M8) [list $centre(M8) [on_track M8 [expr {$centre(M8) + $m8_pitch / 2.0 - 0.04}]]]
 
-# Pitch, width and the centres of VDD and VSS straps on each layer; M5 and M6 as in the platform's grid
+# Pitch, width and the centres of VDD and VSS straps on each layer; M5 as in the platform's grid. M6 has twice the
+# platform's width, because a macro's current runs along M6 to the nearest M7 strap.
 set strap(M5) [list 5.4 0.12 [expr {[lindex $core_origin 0] + 0.3}] [expr {[lindex $core_origin 0] + 0.492}]]
-set strap(M6) [list 5.4 0.288 [expr {[lindex $core_origin 1] + 0.513}] [expr {[lindex $core_origin 1] + 0.897}]]
+set strap(M6) [list 5.4 0.576 [expr {[lindex $core_origin 1] + 0.513}] [expr {[lindex $core_origin 1] + 1.513}]]
 set strap(M7) [list $band_period $m7_width {*}$centres(M7)]
 set strap(M8) [list $m8_pitch $m8_width {*}$centres(M8)]
 set strap(M9) [list $m9_pitch $m9_width {*}$centres(M9)]
