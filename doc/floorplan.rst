@@ -339,7 +339,7 @@ of it on VDD_W.
      - as fp-pairs-62, M6 0.576 um
      - 1.60%
      - 2.28%
-     - 2.33%
+     - 2.32%
 
 The loads of run fp-final are 43.9 mW on VDD, 25.1 mW on VDD_W and 69.0 mW on
 VSS. The worst drop is 15.1 mV on VSS at pipe A's north-west node bank, the
@@ -366,7 +366,7 @@ M5 and M6 straps and runs along M6 to the nearest VSS strap on M7, which stood
 for every cell and put an M7 strap of each net over each macro column. At
 62 mW of logic they take the grid-only drop on VSS from 2.83% to 2.50% (runs
 fp-logic-62 and fp-pairs-62), for another 8% of the M7 tracks that the bands
-leave. M6 straps of twice the platform's width take it to 2.33% (run
+leave. M6 straps of twice the platform's width take it to 2.32% (run
 fp-m6-62), for another 11% of the M6 tracks.
 
 Clock trees
