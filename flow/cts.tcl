@@ -20,16 +20,16 @@ foreach inst [$block getInsts] {
 # CLOCK GATES
 # A gate's enable is timed against the gate's own clock pin, which the tree builder puts as far ahead of the gate's
 # registers as the tree below the gate is deep. Each gate is therefore split into copies that drive at most
-# group_size registers each, stand among them and get no tree below them, so that a gate leads its registers by its
-# own delay alone. The gate that stops pipe W's clock stays whole, because it belongs to the always-on domain.
+# group_size registers each within a box of group_span um half perimeter, stand among them and get no tree below them,
+# so that a gate leads its registers by its own delay alone. The gate that stops pipe W's clock stays whole, because it
+# belongs to the always-on domain.
 set group_size 16
+set group_span 24
 set w_gate [$block findInst u_pwr_ctrl.u_w_clock_gate.u_icg]
 
-# Halves a list of pins across the longer side of their bounding box until each part holds at most size pins.
-proc split_pins {pins size} {
-  if {[llength $pins] <= $size} {
-    return [list $pins]
-  }
+# Halves a list of pins across the longer side of their bounding box until each part holds at most size pins within
+# a half perimeter of span DBU.
+proc split_pins {pins size span} {
   set points {}
   foreach pin $pins {
     set box [[$pin getInst] getBBox]
@@ -37,10 +37,15 @@ proc split_pins {pins size} {
   }
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $pins] <= 1 || ([llength $pins] <= $size && $width + $height <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_pins [lrange $sorted 0 $half-1] $size] [split_pins [lrange $sorted $half end] $size]]
+  return [concat [split_pins [lrange $sorted 0 $half-1] $size $span] [split_pins [lrange $sorted $half end] $size $span]]
 }
 
 proc centre_of {pins} {
@@ -69,7 +74,7 @@ foreach gate [$block getInsts] {
     }
   }
   set index 0
-  foreach part [split_pins $sinks $group_size] {
+  foreach part [split_pins $sinks $group_size [expr {round($group_span * [$block getDbUnitsPerMicron])}]] {
     if {$index == 0} {
       set copy $gate
       set copy_net $net
@@ -382,7 +387,8 @@ repair_design -verbose
 
 report_corners 5_1_cts_tree
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# With 10 ps of margin here, the extracted routes of final-second still missed hold by up to 9.8 ps at FF.
+repair_timing -hold -hold_margin 20 -verbose
 legalize [instances_since $before]
 source flow/connect_supplies.tcl
 

@@ -23,8 +23,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_2_cong
 # On the routes of cts-third 911 pins broke the slew limit of 320 ps, by up to 269 ps, on nets that the placement
 # estimate had priced short. Repair moves cells, so the nets that legalization touched are routed again.
 set before [instance_names]
+# The extracted routes of final-second still broke the limit on 75 pins by up to 54 ps, hence the margin.
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design -slew_margin 20 -verbose
 global_route -start_incremental
 legalize [instances_since $before]
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_design.rpt
