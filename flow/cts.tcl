@@ -213,6 +213,38 @@ dict for {name root} $macro_nets {
 }
 estimate_parasitics -placement
 
+# GATES ON THE TREE
+# The tree builder hangs gate copies straight on its upper nets, and on cts-seventh two of them fed 25 copies each
+# across the die, with up to 283 ps of slew at the copies' clock pins at TT. Each tree net with more than
+# gate_fanout copies feeds them in parts of that many within gate_span um, each through a buffer of its own.
+set gate_fanout 8
+set gate_span 40
+set gate_feeds 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    }
+  }
+  if {[llength $gates] <= $gate_fanout} {
+    continue
+  }
+  foreach part [split_pins $gates $gate_fanout [expr {round($gate_span * [$block getDbUnitsPerMicron])}]] {
+    lassign [centre_of $part] x y
+    set pins [lmap iterm $part {get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK}]
+    insert_buffer -buffer_cell $tree_buffer -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name gate_feed
+    incr gate_feeds
+  }
+}
+puts "cts: $gate_feeds buffers feed gate copies"
+estimate_parasitics -placement
+
 # CLOCK ARRIVALS
 # The mean clock arrival at the slow corner, over every fourth register of a clock, or of those whose names start with
 # a prefix.
