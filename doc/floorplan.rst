@@ -375,7 +375,7 @@ Clock trees
 ``flow/cts.tcl`` builds both trees at the slow corner, with clock wires
 estimated on M5 (``set_wire_rc -clock -layer M5``) and BUFx12 buffers under a
 BUFx16f root. The tree builder alone put the macros on a tree of their own
-and the clock gates far ahead of their registers, so the script does four
+and the clock gates far ahead of their registers, so the script does five
 things around it.
 
 - The macro clock pins are taken off before the tree is built. Each macro is
@@ -383,9 +383,15 @@ things around it.
   leaf buffer that clocks registers, so that the macro sits at the registers'
   depth and no leaf net gains a load.
 - Each clock gate but pipe W's is split into copies that drive at most 16
-  registers, placed at the centre of their registers and left without a tree
-  below them. A copy then leads its registers by its own delay only, which is
-  what its enable's setup check sees.
+  registers within a box of 24 um half perimeter, placed at the centre of
+  their registers and left without a tree below them. A copy then leads its
+  registers by its own delay only, which is what its enable's setup check
+  sees. Without the box, one copy of run cts-sixth drove 16 registers over
+  123 by 64 um, and 1,064 clock pins of the routed design broke the 60 ps slew
+  limit at TT.
+- The tree builder hangs gate copies straight on its upper nets. A tree net
+  with more than eight copies feeds them in parts of eight within 40 um, each
+  through a buffer of its own.
 - Pipe W's gate stays whole in the always-on domain and is fed from the root
   net, because its registers sit behind two gates and the longest wires.
 - ``aclk``'s tree is small, and a chain of buffers at its port brings its mean
