@@ -219,3 +219,63 @@ the second M7 pair 44,636 of M7's 537,077 (8%). The demand map still shows the c
 
 .. image:: pcl_slice_congestion_grt_ninth.png
    :width: 480
+
+Detailed route of grt-ninth (route-fifth)
+-----------------------------------------
+
+``make route`` routed grt-ninth on 12 threads in 1 hour 50 minutes, with a
+peak of 35.7 GB, and left no marker::
+
+    [INFO DRT-0199]   Number of violations = 62199.
+    ...
+    [INFO DRT-0199]   Number of violations = 19.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 18:43:24, elapsed time = 01:49:32, memory = 25865.82 (MB), peak = 35747.44 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-fourth
+     - route-fifth
+   * - Markers after the first pass
+     - 54,617
+     - 62,199
+   * - Markers at the end
+     - 4 (M4, at the stacked node banks)
+     - 0
+   * - Time on 12 threads
+     - 2 h 1 min
+     - 1 h 50 min
+
+The gap between the stacked banks removed the four M4 markers. The ECO
+stage, fill, extraction, the stream and the sign-off have not run on
+route-fifth, so its timing, IR and clock-pin slew on the routes are not known.
+
+Checks on final-third
+---------------------
+
+``scripts/check_floorplan.py`` completed on a routed database for the first
+time, on final-third: 81 items passed and 4 failed. The four failures are the
+macro columns, since the check now asks for the 0.96 um gap that final-third
+predates. The power-down simulation of final-third's netlist passed::
+
+    POWERDOWN PASS: 600 results match, 268 while W was off, no unknown at 9946 always-on flop bits or the outputs, W restarted
+
+What failed or went unchecked
+-----------------------------
+
+- No sign-off check has run on the rebuild. The IR and clock-pin figures
+  above come from the grid-only analysis and from an STA probe with placement
+  estimates.
+- The gate-feed step of the tree stage was judged on cts-seventh's database
+  only. The rebuild's tree does not have it, and its two upper nets with 25
+  copies each stand in route-fifth.
+- The span split made setup worse after the tree (-47.9 against -3.7 ps) and
+  on the global routes (-50.2 against -36.0 ps), and the 20 ps hold margin
+  cost 7,021 buffers. Both need another look before the next rebuild.
+- A dry run of .ci/run on a fresh clone passed all seven steps at ff1380e, the
+  last commit that changes the floorplan or the grid, in 92 minutes beside
+  the rebuild. Later commits change the tree and global-route stages, which CI
+  does not run, and records.
