@@ -40,6 +40,68 @@ proc build_fanout_tree {net_name fanout buffer_cell} {
 unset_dont_touch [get_nets scan_en]
 build_fanout_tree scan_en $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_ENABLE_BUFFER)
 
+# CONSTANT NETS
+# Modules keep their boundaries through mapping, so a constant is not propagated from one module into the next. An AND
+# in u_pool of move_target_w[0], which the scheduler ties low, drove 135 mux inputs across 230 um with 1.8 ns of slew,
+# and repair_design leaves constant nets alone. Each load of such a net takes a tie cell of its own, and a driver that
+# is left without loads goes.
+proc tie_constant_nets {} {
+  set block [ord::get_db_block]
+  sta::find_logic_constants
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set value [sta::pin_sim_logic_value $pin]
+    if {($value eq "0" || $value eq "1") && ![string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend drivers [sta::sta_to_db_pin $pin] $value
+    }
+  }
+  set ties 0
+  set removed 0
+  foreach {driver value} $drivers {
+    set net [$driver getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [expr {$value ? $::env(TIEHI_CELL) : $::env(TIELO_CELL)}] tie_cell tie_pin
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr ties
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] constant_tie_$ties]
+      set tie_net [odb::dbNet_create $block constant_tie_$ties]
+      [$tie findITerm $tie_pin] connect $tie_net
+      $iterm disconnect
+      $iterm connect $tie_net
+      $tie setLocation {*}[[$iterm getInst] getLocation]
+      $tie setPlacementStatus PLACED
+    }
+    set inst [$driver getInst]
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        incr loaded
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set old [$iterm getNet]
+      if {$old ne "NULL" && [$iterm isOutputSignal]} {
+        $iterm disconnect
+        odb::dbNet_destroy $old
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  puts "tie_constant_nets: [expr {[llength $drivers] / 2}] constant outputs, $ties tie cells, $removed drivers removed"
+}
+
+tie_constant_nets
+estimate_parasitics -placement
+
 # DESIGN RULES AND SETUP
 buffer_ports -inputs -outputs
 repair_design -verbose
