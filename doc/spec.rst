@@ -556,13 +556,13 @@ workload's own power.
 The block then draws 59 to 69 mW, or 1.6 to 1.9 W/mm2 over the estimated core
 of Floorplan. ``PD_W`` draws about 27 mW (estimate). Scaling the ASAP7 figure of
 1.3% drop at 4 mW a bump gives 4.4% with two ``VDD_W`` bumps and 2.9% with
-three, so ``PD_W`` needs at least four, which give about 2.2% (estimate).
-``VSS`` is near the limit by the same scaling.
+three, so ``PD_W`` needs at least four ``VDD_W`` bump sites, which give about
+2.2% (estimate). ``VSS`` is near the limit by the same scaling.
 
-Outside ``PD_W``, ``VDD`` and ``VSS`` bumps alternate in a checkerboard. Over
-``PD_W`` at least four sites carry ``VDD_W`` and the others ``VSS``, because
-``VSS`` there is also fed through the common grid from outside the region.
-``VDD_W`` is fed only from bumps over ``PD_W``.
+``VDD_W`` is fed only from bumps over ``PD_W``. The other sites over ``PD_W``
+carry ``VSS``, because ``VSS`` there is also fed through the common grid from
+outside the region. Outside ``PD_W``, ``VDD`` and ``VSS`` bumps alternate in a
+checkerboard.
 
 The IR analysis feeds each net at its own bumps, modelled as points on the M9
 straps under each pad. A grid-only run with the macro figures above and the
