@@ -448,7 +448,8 @@ Placement, tree and global-route repair estimate wires with the kit's layer
 values scaled to the extraction of route-fifth, in ``set_estimate_rc`` of
 ``flow/open.tcl``. With the kit's values the placement estimate passed the
 worst setup paths 74.3 ps better than extraction on average, and the
-global-route estimate 17.3 ps (runs/rc_correlation.rst).
+global-route estimate 17.3 ps, as recorded in "RC correlation of the estimates
+with route-fifth's extraction (rc-correlation)".
 
 Each of these stages also swaps the cells of paths near failing for their SLVT
 twins, which keep outline and pins. The margin is 40 ps after placement and

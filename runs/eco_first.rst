@@ -2,9 +2,10 @@ Full sign-off of the rebuild and the first ECO round
 ====================================================
 
 These runs take the final database of the rebuild (final-second, recorded in
-runs/route_fifth.rst, RTL 65b3fee, ``CONTEXTS`` 14) through a full sign-off
-run in every mode, and then through the ECO stage for the first time. The
-build folder of the last session was still on the machine.
+"Rebuild with the raised PD_W edge and scan chains reordered after the tree",
+RTL 65b3fee, ``CONTEXTS`` 14) through a full sign-off run in every mode, and
+then through the ECO stage for the first time. The build folder of the last
+session was still on the machine.
 
 Full sign-off on final-second (signoff-second)
 ----------------------------------------------
@@ -97,10 +98,11 @@ Routing markers
 ~~~~~~~~~~~~~~~
 
 The four M4 markers lie at ``read_data[0]`` of the upper bank of each
-stacked pair of node banks, not the lower bank as runs/route_fifth.rst says.
-The pin lies 48 nm above the pair's common edge at y = 100.8 um, and the
-lower macro's M4 obstruction covers that macro whole, because the two macros
-abut. A gap between the macros of each pair removes the markers.
+stacked pair of node banks, not the lower bank as "Rebuild with the raised PD_W
+edge and scan chains reordered after the tree" says. The pin lies 48 nm above
+the pair's common edge at y = 100.8 um, and the lower macro's M4 obstruction
+covers that macro whole, because the two macros abut. A gap between the macros
+of each pair removes the markers.
 
 Port budgets
 ~~~~~~~~~~~~

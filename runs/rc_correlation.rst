@@ -7,7 +7,8 @@ and its hold and slew misses sat on nets that the estimates had priced short.
 Placement repair, the tree stage and global-route repair all time the design
 on estimates made with the kit's ``setRC.tcl``, so they fix the wrong paths
 by the wrong amounts. This run measures the estimates against the extraction
-of the rebuild of runs/route_sixth.rst and scales the estimate RC to it.
+of the rebuild recorded in "Full sign-off of final-third and a rebuild for the
+routing, IR and clock misses" and scales the estimate RC to it.
 
 Data
 ----

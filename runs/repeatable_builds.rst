@@ -149,5 +149,6 @@ Not compared
 - The placement reports of ``make sta`` were not compared.
 - Builds on another machine were not compared. A CI run once reached a
   different global placement at the same thread count
-  (runs/placement_csr.rst). That run synthesized its own netlist, so the
-  fault of this record may explain it, but we have not shown that.
+  ("Placement with registered load completion"). That run synthesized its own
+  netlist, so the fault of this record may explain it, but we have not shown
+  that.

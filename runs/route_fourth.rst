@@ -1,12 +1,12 @@
 Detailed routing of the rebuilt database (cut off)
 ==================================================
 
-This run took the global routes of grt-sixth (runs/route_third.rst, RTL
-65b3fee, ``CONTEXTS`` 14) into detailed routing, with the flow's stages of
-commit 8ed7406. It was meant to go on through fill, extraction, the stream,
-the full sign-off run and the project's own checks. The machine was restarted
-during the router's pass 13, 4 h 44 min after the start, and the database
-was lost with the build folder.
+This run took the global routes of grt-sixth (recorded in "Rebuilding the clock
+tree and global route", RTL 65b3fee, ``CONTEXTS`` 14) into detailed routing,
+with the flow's stages of commit 8ed7406. It was meant to go on through fill,
+extraction, the stream, the full sign-off run and the project's own checks. The
+machine was restarted during the router's pass 13, 4 h 44 min after the start,
+and the database was lost with the build folder.
 
 Detailed route (route-third)
 ----------------------------

@@ -1,13 +1,13 @@
 Full sign-off of final-third and a rebuild for the routing, IR and clock misses
 ================================================================================
 
-These runs first take final-third, the swapped database of runs/eco_first.rst
-(RTL 65b3fee, ``CONTEXTS`` 14), through a full sign-off run that records its
-figures. A rebuild then aims at the three misses that need a new layout: the
-four M4 markers at the stacked node banks, the drop on VSS, and the slew at
-the registers' clock pins behind the gate copies. It starts from the same
-synthesized netlist, copied into a build folder of its own, so that it places
-the same cells.
+These runs first take final-third, the swapped database of "Full sign-off of
+the rebuild and the first ECO round" (RTL 65b3fee, ``CONTEXTS`` 14), through a
+full sign-off run that records its figures. A rebuild then aims at the three
+misses that need a new layout: the four M4 markers at the stacked node banks,
+the drop on VSS, and the slew at the registers' clock pins behind the gate
+copies. It starts from the same synthesized netlist, copied into a build folder
+of its own, so that it places the same cells.
 
 Full sign-off on final-third (signoff-fourth)
 ---------------------------------------------

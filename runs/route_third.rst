@@ -187,9 +187,9 @@ less crowding before the next attempt rather than more passes.
 Trial tree with repair (cts-rc3-repaired, stopped)
 --------------------------------------------------
 
-The trial tree cts-rc3 (runs/route_second.rst) ran once more, now through the
-stage's own repair, on the placed database of this rebuild, on 4 threads
-beside the stage of cts-third. Its change is not in the flow.
+The trial tree cts-rc3 ("Routing the clock-tree database") ran once more, now
+through the stage's own repair, on the placed database of this rebuild, on 4
+threads beside the stage of cts-third. Its change is not in the flow.
 
 .. list-table:: Trial against the committed tree, on the same placed database
    :header-rows: 1

@@ -97,7 +97,7 @@ Fix
 ---
 
 No decision that is known only late in the cycle drives a gate enable now
-(doc/spec.rst, Units and Contexts and walks):
+(Tonasket-PCL specification, Contexts and walks under Units):
 
 - Admission is decided first, from registers. The pairing buffer's offer and
   the reorder buffer's room are registered a cycle ahead. Divergence on A
@@ -191,7 +191,7 @@ run repeat every 24 results in 60 cycles. The plain window from result 500 to
     ref on both pipes: the steady state repeats every 24 results in 60 cycles
     FIGURE cycles_per_packet 2.500
 
-The bench now prints the rate over the period (doc/verification_bench.rst,
+The bench now prints the rate over the period (Tonasket-PCL testbench,
 Throughput). No issue slot is lost, and the design was not changed for it.
 
 .. list-table:: Figures before and after

@@ -1,13 +1,14 @@
 Sign-off of route-fifth, the bump map and an ECO with new cells
 ===============================================================
 
-These runs take route-fifth, the routed rebuild of runs/route_sixth.rst (RTL
-65b3fee, ``CONTEXTS`` 14), through the ECO's threshold-voltage swaps, fill,
-extraction and the stream, and then through a full sign-off run. Two misses
-were then worked on that database: the drop on VSS by the bump map, and the
-hold and slew misses by an ECO round that adds cells. The tree and
-global-route stages also gained the SLVT swaps and the tree-quality report,
-which were tried on the tree database of cts-seventh.
+These runs take route-fifth, the routed rebuild recorded in "Full sign-off of
+final-third and a rebuild for the routing, IR and clock misses" (RTL 65b3fee,
+``CONTEXTS`` 14), through the ECO's threshold-voltage swaps, fill, extraction
+and the stream, and then through a full sign-off run. Two misses were then
+worked on that database: the drop on VSS by the bump map, and the hold and slew
+misses by an ECO round that adds cells. The tree and global-route stages also
+gained the SLVT swaps and the tree-quality report, which were tried on the tree
+database of cts-seventh.
 
 ECO, fill and stream of route-fifth
 -----------------------------------
@@ -25,8 +26,10 @@ and after 265 swaps to SLVT twins::
 
 Route-fifth starts 20.8 ps worse than final-third did after its swaps. The
 worst endpoints are enables of gate copies, which the span split made more
-numerous (runs/route_sixth.rst). runs/rtl_enables.rst groups the 798 failing
-endpoints by gate and traces them to late decisions in the RTL.
+numerous ("Full sign-off of final-third and a rebuild for the routing, IR and
+clock misses"). The run record "Late decisions on clock-gate enables, and the
+steady-state throughput" groups the 798 failing endpoints by gate and traces
+them to late decisions in the RTL.
 
 Full sign-off on route-fifth (signoff-fifth)
 --------------------------------------------
@@ -143,13 +146,13 @@ ECO with new cells (eco-cells-first)
 Hold at FF and the slew misses need new or resized cells. The earlier rounds
 repaired and routed in one session, and the repair's estimates removed the
 wires of hundreds of nets, after which the router stood at millions of
-markers (runs/eco_first.rst). The stage now works as the swaps do. The first
-session (``flow/eco.tcl``) repairs on the extracted routes, legalizes the new
-and resized cells with every other cell locked, and writes its edits to
-``5_4_eco_edits.txt``. The second (``flow/eco_apply.tcl``) reads the untouched
-routed database, makes the edits, removes the wires of the nets whose pins
-changed, routes those nets globally and in detail, and stops if any other net
-changed its wire length.
+markers ("Full sign-off of the rebuild and the first ECO round"). The stage now
+works as the swaps do. The first session (``flow/eco.tcl``) repairs on the
+extracted routes, legalizes the new and resized cells with every other cell
+locked, and writes its edits to ``5_4_eco_edits.txt``. The second
+(``flow/eco_apply.tcl``) reads the untouched routed database, makes the edits,
+removes the wires of the nets whose pins changed, routes those nets globally
+and in detail, and stops if any other net changed its wire length.
 
 The first session on route-fifth chose::
 
