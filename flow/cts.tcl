@@ -334,15 +334,19 @@ proc clock_groups {} {
   return $groups
 }
 
-proc balance_skew {input_buffer sink_buffer step share macro_lead hoist} {
+proc balance_skew {input_buffer sink_buffer step share macro_lead hoist {target ""}} {
   set block [ord::get_db_block]
   set um [expr {1.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
   sta::worst_slack_cmd max
   set groups [clock_groups]
   set all [lsort -real [concat {*}[lmap sinks [dict values $groups] {lmap sink $sinks {lindex $sink 1}}]]]
-  set target [lindex $all [expr {int(0.9 * [llength $all])}]]
+  if {$target eq ""} {
+    set target [lindex $all [expr {int(0.9 * [llength $all])}]]
+  }
   set added 0
   set hoisted 0
+  set moves {}
+  set pending {}
   dict for {driver sinks} $groups {
     set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
     set sink_terms [lmap sink $sinks {lindex $sink 0}]
@@ -358,17 +362,21 @@ proc balance_skew {input_buffer sink_buffer step share macro_lead hoist} {
                           && [$inst getFirstOutput] eq $driver}]
     set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
 
-    # A group later than the target by more than a step is fed one level higher in the tree.
+    # A group later than the target by more than a step is fed one level higher in the tree, unless that net already
+    # has hoist_loads loads. Without the limit, late gate copies climbed back past their feed buffers, and one tree
+    # net drove 37 of them with 565 ps of slew at the slow corner.
     if {$hoist && $only_sinks && $goal - $mean < -$step && $input ne "NULL"} {
       set parent [[$input getNet] getFirstOutput]
       if {$parent ne "NULL" && [[$parent getInst] findITerm A] ne "NULL"} {
         set higher [[[$parent getInst] findITerm A] getNet]
-        $input disconnect
-        $input connect $higher
-        incr hoisted
-
-        # insert_buffer stops on the parasitics that the move left invalid (EST-0104).
-        estimate_parasitics -placement
+        set higher_loads [expr {[dict exists $pending $higher] ? [dict get $pending $higher] : 0}]
+        foreach iterm [$higher getITerms] {
+          incr higher_loads [$iterm isInputSignal]
+        }
+        if {$higher_loads < $::hoist_loads} {
+          lappend moves $input $higher
+          dict incr pending $higher
+        }
       }
       continue
     }
@@ -395,15 +403,28 @@ proc balance_skew {input_buffer sink_buffer step share macro_lead hoist} {
       incr added
     }
   }
+
+  # The moves wait until every buffer is in, since insert_buffer stops on the parasitics that a move leaves invalid
+  # (EST-0104), and estimating them again after each move costs a pass over the whole design.
+  foreach {input higher} $moves {
+    $input disconnect
+    $input connect $higher
+    incr hoisted
+  }
   estimate_parasitics -placement
   puts [format "balance_skew: %d buffers and %d groups fed higher, towards %.1f ps" $added $hoisted $target]
+  return $target
 }
 
 # The macros' inputs need 50 ps of hold, and their clocks run late at the fast corner where wires weigh more, so they
 # are clocked 60 ps ahead of the registers at the slow corner.
-balance_skew BUFx4_ASAP7_75t_L $tree_buffer 18.0 0.7 60.0 1
-balance_skew BUFx4_ASAP7_75t_L $tree_buffer 18.0 1.0 60.0 1
-balance_skew BUFx4_ASAP7_75t_L $tree_buffer 18.0 1.0 60.0 0
+#
+# The target stays that of the first pass. Taken afresh, it rose from 366 to 408 ps between the second and the third
+# pass of the first tree on the RTL with registered enables, and the third pass then added 6,700 buffers.
+set hoist_loads $gate_fanout
+set target [balance_skew BUFx4_ASAP7_75t_L $tree_buffer 18.0 0.7 60.0 1]
+balance_skew BUFx4_ASAP7_75t_L $tree_buffer 18.0 1.0 60.0 1 $target
+balance_skew BUFx4_ASAP7_75t_L $tree_buffer 18.0 1.0 60.0 0 $target
 
 # SCAN ORDER
 source flow/scan_order.tcl
