@@ -423,6 +423,16 @@ all arrivals by a chain of buffers, and a group later than that by more than a
 buffer's delay is fed one level higher. Macros are aimed 60 ps early, because
 their inputs need 50 ps of hold and their clocks come later at the fast corner.
 
+- All three passes aim at the first pass's percentile. Taken afresh in each
+  pass, it rose from 365.8 to 407.7 ps in the third pass of cts-eighth, which
+  then added 6,700 buffers.
+- A group is fed higher only onto a net with fewer than eight loads. Without
+  that limit, late gate copies climbed back past their feed buffers, and in
+  cts-eighth and cts-ninth one tree net drove 37 copies with 565 ps of slew at
+  SS.
+- The moves are made once every chain of a pass is in, since ``insert_buffer``
+  stops on the parasitics that a move leaves invalid.
+
 The chains were stitched by location before the tree, so most links joined
 registers on different clock nets, and a link whose capturing register is
 clocked later than its launching one needs hold buffers. Once the tree stands,
@@ -437,9 +447,36 @@ The stage reports two figures of the tree's quality in
 These are the hold buffers that its repair added, and the clock skew on the
 500 worst hold paths at FF and setup paths at SS of each path group. OpenSTA
 gives skew as the launch clock's latency less the capture clock's, so a
-negative skew on a hold path means a late capture clock. On the tree database
-of cts-seventh, which took 7,021 hold buffers, the 737 worst hold paths had a
-mean skew of -71.0 ps and the worst -232.4 ps.
+negative skew on a hold path means a late capture clock.
+
+.. list-table:: Tree quality
+   :header-rows: 1
+
+   * - Tree run
+     - Balancing buffers
+     - Hold buffers
+     - Mean skew, 737 worst FF hold paths
+     - Clock pins over 320 ps at SS
+   * - cts-seventh (earlier RTL)
+     - not recorded
+     - 7,021
+     - -71.0 ps
+     - not recorded
+   * - cts-eighth
+     - 9,139
+     - 6,856
+     - -85.3 ps
+     - 88
+   * - cts-ninth
+     - 2,329
+     - 6,318 (hold not met)
+     - -84.9 ps
+     - 93
+   * - cts-tenth
+     - 2,336
+     - 5,636
+     - -75.7 ps
+     - 0
 
 Repair before routing
 ---------------------
@@ -455,6 +492,14 @@ Each of these stages also swaps the cells of paths near failing for their SLVT
 twins, which keep outline and pins. The margin is 40 ps after placement and
 20 ps after the tree and the global routes, and the stage stops if SLVT passes
 the specification's share of 35% of the cells.
+
+Modules keep their boundaries through mapping, so synthesis does not carry a
+constant from one module into the next. The placement stage therefore gives
+each load of a net that the timer finds constant a tie cell of its own, and
+removes a driver that is left without loads, because ``repair_design`` leaves
+constant nets alone. On the RTL with registered enables this took an AND of
+the scheduler's tied-low ``move_target_w[0]`` off 135 mux inputs in ``u_pool``,
+which it had driven with 1.8 ns of slew.
 
 New cells join PD_W when a cell of PD_W drives them or all their loads are in
 PD_W. Legalization then fences the region, moves cells off the macros on the
