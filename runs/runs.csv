@@ -86,3 +86,10 @@ ir-trial-b,signoff_fifth,65b3fee,14,2,sign-off ir on route-fifth with VSS on the
 ir-trial-c,signoff_fifth,65b3fee,14,2,sign-off ir on route-fifth with the sources of flow/ir_grid.py (VDD 1.77% VDD_W 0.77% VSS 2.02%),func,,,,,,,
 handoff-views,handoff_views,65b3fee,14,2,hand-off views of final-third (timing views within 0.32 ps of flat timing in setup and input hold; output hold 6 to 21 ps optimistic),,,,,,,,
 eco-cells-first,signoff_fifth,65b3fee,14,8,ECO with 126 new cells on route-fifth (router not ended at the stop: 816 125 94 markers after passes 0 to 2),func,,,,,,,
+place-ties,rebuild_enables,1192817,14,8,detailed placement with tie cells on the loads of constant nets (no slew violation left),func,-21.49,-31.37,,,,,
+cts-eighth,rebuild_enables,1192817,14,8,tree stage with a moving balancing target (9139 balancing and 6856 hold buffers; database lost),func,-69.0,-466.3,8.9,,,,
+cts-ninth,rebuild_enables,1192817,14,4,tree stage with a fixed balancing target and unlimited hoists (93 clock pins over the slew limit; hold repair stopped),func,-76.6,-939.2,-114.2,,,,
+cts-tenth,rebuild_enables,1192817,14,8,tree stage with a fixed target and hoists onto nets of fewer than eight loads (5636 hold buffers),func,-61.5,-1061.5,9.0,,,83499,
+grt-probe-place-old,rebuild_enables,65b3fee,14,8,global-route probe of the old RTL's detailed placement under today's flow (1205329 um),,,,,2,,,
+grt-probe-place,rebuild_enables,1192817,14,4,global-route probe of place-ties (1363649 um),,,,,26,,,
+grt-probe-tenth,rebuild_enables,1192817,14,4,global-route probe of cts-tenth (1533451 um),,,,,758,,,
