@@ -154,6 +154,44 @@ grt-ninth did after it. Placement repair buffers drive a third of the global
 routes in both builds (7,590 and 7,272 of them), so the scaled estimate RC may
 have raised the old RTL's figure. That was not measured.
 
+Summed over the guides of the two placement probes, by the module of each
+net's driver, the wire grew most in ``u_rob`` and ``u_pool``. Guide lengths
+count each guide's width and height, so they run about 1.7 times the router's
+wire.
+
+.. list-table:: Guide length by driver, detailed placement
+   :header-rows: 1
+
+   * - Driver
+     - RTL 65b3fee
+     - RTL 1192817
+     - Change
+   * - ``u_rob``
+     - 201,022 um
+     - 255,613 um
+     - +27%
+   * - ``u_pool``
+     - 308,936 um
+     - 346,737 um
+     - +12%
+   * - Placement repair buffers
+     - 823,042 um
+     - 881,610 um
+     - +7%
+   * - ``u_sched``
+     - 247,335 um
+     - 246,188 um
+     - 0%
+   * - All nets
+     - 2,074,692 um
+     - 2,285,504 um
+     - +10%
+
+In ``u_rob`` the RTL change opens each entry's result gate on a pending write
+from any of its four sources, where it used the registered ``written`` flag
+before. Whether that, or only the new placement of ``u_rob``, adds the wire was
+not found.
+
 The overflow of cts-tenth sits in the south-east corner, over ``u_rob`` and
 next to the result port's pins on the east edge. Of its 758 units, 753 lie at x
 of 240 um and more and y below 80 um. The picture shows the busiest layer's
@@ -171,8 +209,7 @@ Not done
   sign-off run was made on it.
 - Repair of setup and hold on the global routes was written as a trial and
   not judged, since its stage did not finish. It is not in the flow.
-- Which RTL change adds the wire was not measured. The packet registers of
-  each context now load from three sources in every cycle, which is a likely
-  place to look.
+- The wire was split by module only. Which RTL change in ``u_rob`` and
+  ``u_pool`` adds it was not found.
 - The effect of the scaled estimate RC on placement repair and wire was not
   measured.
