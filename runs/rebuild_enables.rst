@@ -5,8 +5,8 @@ This is the first build of RTL 1192817, which takes the late decisions off the
 clock-gate enables, through placement, the tree and global routing. It was
 built from a clean build folder at 8 threads, with ``CONTEXTS`` 14. It found
 an unbuffered constant net after placement and two faults in the tree's skew
-balancing, fixed all three, and then stopped at global routing, where the
-design now overflows. No global-route stage finished, so nothing was routed.
+balancing, fixed all three, and then failed in global routing, where the
+design now overflows. Nothing was routed.
 
 Constant nets
 -------------
@@ -112,10 +112,19 @@ through a BUFx6f with 63 loads. Most of the others end at the enables of
 Global routing
 --------------
 
-The global-route stage of cts-tenth did not finish. It spent over 90 minutes
-in extra iteration 12 of 50 without a message, and a second copy that also
-repaired setup and hold on the global routes stopped at the same iteration.
-Both were left running and had not ended when this record was written.
+The global-route stage of cts-tenth (grt-tenth) failed after 1 hour 37
+minutes. It spent over an hour in extra iteration 12 of 50 without a message,
+and after the fiftieth it still had 120 units of overflow::
+
+    M2              877743        475442           54.17%             2 /  0 / 37
+    M4              890719        473005           53.10%             3 /  0 / 62
+    M6              680939        292931           43.02%             2 /  0 / 19
+    [INFO GRT-0018] Total wirelength: 1603003 um
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A copy of the stage that also repaired setup and hold on the global routes
+failed the same way before its repair, since the first global route is the
+same in both.
 
 Probes outside the flow ran ``global_route`` with five extra iterations and
 ``-allow_congestion`` on three databases, with the stage's layers and its
@@ -205,10 +214,10 @@ macros is now red, and the median tile reads 0.61 against 0.43 in grt-ninth::
 Not done
 --------
 
-- No global-route stage finished on this RTL, and no detailed route, ECO or
-  sign-off run was made on it.
+- The global-route stage failed with 120 units of overflow, and no detailed
+  route, ECO or sign-off run was made on this RTL.
 - Repair of setup and hold on the global routes was written as a trial and
-  not judged, since its stage did not finish. It is not in the flow.
+  not judged, since its stage failed before it. It is not in the flow.
 - The wire was split by module only. Which RTL change in ``u_rob`` and
   ``u_pool`` adds it was not found.
 - The effect of the scaled estimate RC on placement repair and wire was not

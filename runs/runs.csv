@@ -93,3 +93,4 @@ cts-tenth,rebuild_enables,1192817,14,8,tree stage with a fixed target and hoists
 grt-probe-place-old,rebuild_enables,65b3fee,14,8,global-route probe of the old RTL's detailed placement under today's flow (1205329 um),,,,,2,,,
 grt-probe-place,rebuild_enables,1192817,14,4,global-route probe of place-ties (1363649 um),,,,,26,,,
 grt-probe-tenth,rebuild_enables,1192817,14,4,global-route probe of cts-tenth (1533451 um),,,,,758,,,
+grt-tenth,rebuild_enables,1192817,14,8,global-route stage of cts-tenth (failed with GRT-0116 after 50 extra iterations; 1603003 um),,,,,120,,,
