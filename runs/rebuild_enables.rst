@@ -156,8 +156,10 @@ flow.
      - 758
 
 The same flow placed the old RTL with 837,669 um of wire and the new with
-946,572 um, for 356 more cells. The new RTL thus costs 13% of global-route
-wire before the tree, and the tree and its hold buffers add another 12%. The
+946,572 um, for 356 more cells. The current RTL's placement thus needs 13%
+more global-route wire than the old one's, and the tree and its hold buffers
+add another 12%. The two variants placed below show that much of this comes
+from placement and not from the RTL. The
 old RTL under today's flow also needs 19% more wire before its tree than
 grt-ninth did after it. Placement repair buffers drive a third of the global
 routes in both builds (7,590 and 7,272 of them), so the scaled estimate RC may
@@ -196,10 +198,54 @@ wire.
      - 2,285,504 um
      - +10%
 
-In ``u_rob`` the RTL change opens each entry's result gate on a pending write
-from any of its four sources, where it used the registered ``written`` flag
-before. Whether that, or only the new placement of ``u_rob``, adds the wire was
-not found.
+Two more builds then placed the current RTL with parts of ``u_rob`` taken
+back. With all of ``pcl_rob.sv`` from 65b3fee the wire fell far below the old
+RTL's. With only the result gate's enable taken back to the registered
+``written`` flag, it stayed as high as the current RTL's.
+
+.. list-table:: Placement of four RTL variants, today's flow
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Placed HPWL
+     - Placed setup at SS
+     - Global-route wire
+     - Overflow
+   * - 65b3fee
+     - 59,880
+     - 837,669 um
+     - -24.88 ps
+     - 1,205,329 um
+     - 2
+   * - 1192817
+     - 60,236
+     - 946,572 um
+     - -21.49 ps
+     - 1,363,649 um
+     - 26
+   * - 1192817, ``pcl_rob.sv`` of 65b3fee
+     - 60,214
+     - 619,107 um
+     - +31.42 ps
+     - 907,645 um
+     - 0
+   * - 1192817, result gate on ``written``
+     - 60,036
+     - 975,368 um
+     - +2.83 ps
+     - 1,401,453 um
+     - 37
+
+The remaining change in ``pcl_rob.sv`` registers ``alloc_room`` a cycle
+ahead, which adds one flop. A change that small should not move the wire by a
+third, and the old RTL with every module of 65b3fee placed with 35% more wire
+than the current RTL with the old ``u_rob``. The placement itself therefore
+varies by a third or more with small changes of the netlist. In all four
+builds the routability mode of global placement ended without reaching its
+target (GPL-0089), at a weighted congestion of 1.04 to 1.07. We take this to
+mean that the overflow has to be fixed in placement, and that no RTL change
+can be judged on one placement alone.
 
 The overflow of cts-tenth sits in the south-east corner, over ``u_rob`` and
 next to the result port's pins on the east edge. Of its 758 units, 753 lie at x
@@ -218,7 +264,7 @@ Not done
   route, ECO or sign-off run was made on this RTL.
 - Repair of setup and hold on the global routes was written as a trial and
   not judged, since its stage failed before it. It is not in the flow.
-- The wire was split by module only. Which RTL change in ``u_rob`` and
-  ``u_pool`` adds it was not found.
+- Why placement wire varies by a third between netlists of nearly equal size
+  was not found. Global placement's settings were not changed in this run.
 - The effect of the scaled estimate RC on placement repair and wire was not
   measured.

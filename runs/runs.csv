@@ -94,3 +94,5 @@ grt-probe-place-old,rebuild_enables,65b3fee,14,8,global-route probe of the old R
 grt-probe-place,rebuild_enables,1192817,14,4,global-route probe of place-ties (1363649 um),,,,,26,,,
 grt-probe-tenth,rebuild_enables,1192817,14,4,global-route probe of cts-tenth (1533451 um),,,,,758,,,
 grt-tenth,rebuild_enables,1192817,14,8,global-route stage of cts-tenth (failed with GRT-0116 after 50 extra iterations; 1603003 um),,,,,120,,,
+place-rob-old,rebuild_enables,1192817,14,6,detailed placement of the current RTL with pcl_rob.sv of 65b3fee (HPWL 619107 um; global-route probe 907645 um),func,31.42,0.0,,0,,,
+place-rob-written,rebuild_enables,1192817,14,8,detailed placement of the current RTL with u_rob's result gate on written (HPWL 975368 um; global-route probe 1401453 um),func,2.83,0.0,,37,,,
