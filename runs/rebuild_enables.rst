@@ -247,6 +247,12 @@ target (GPL-0089), at a weighted congestion of 1.04 to 1.07. We take this to
 mean that the overflow has to be fixed in placement, and that no RTL change
 can be judged on one placement alone.
 
+A single placement trial of the current RTL at a target density of 0.55, in
+place of 0.62, left the routability mode short of its target as well (1.068).
+Its placement probe read 1,320,992 um of global-route wire and 3 units of
+overflow, against 26, but setup at SS fell to -166.0 ps, so a lower density
+alone is not the fix. It was not taken through the tree.
+
 The overflow of cts-tenth sits in the south-east corner, over ``u_rob`` and
 next to the result port's pins on the east edge. Of its 758 units, 753 lie at x
 of 240 um and more and y below 80 um. The picture shows the busiest layer's

@@ -96,3 +96,4 @@ grt-probe-tenth,rebuild_enables,1192817,14,4,global-route probe of cts-tenth (15
 grt-tenth,rebuild_enables,1192817,14,8,global-route stage of cts-tenth (failed with GRT-0116 after 50 extra iterations; 1603003 um),,,,,120,,,
 place-rob-old,rebuild_enables,1192817,14,6,detailed placement of the current RTL with pcl_rob.sv of 65b3fee (HPWL 619107 um; global-route probe 907645 um),func,31.42,0.0,,0,,,
 place-rob-written,rebuild_enables,1192817,14,8,detailed placement of the current RTL with u_rob's result gate on written (HPWL 975368 um; global-route probe 1401453 um),func,2.83,0.0,,37,,,
+place-density-55,rebuild_enables,1192817,14,8,detailed placement of the current RTL at a target density of 0.55 (HPWL 910329 um; global-route probe 1320992 um),func,-166.0,-417.44,,3,,,
