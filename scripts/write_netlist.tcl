@@ -1,4 +1,10 @@
+source [file join [file dirname [info script]] .. flow names.tcl]
 read_db $::env(DATABASE)
+
+# Icarus rejects a cell that has the name of a net, as placement repair gives
+# its tie cells. The final stage renames such cells too, and the database is
+# not written back.
+puts "write_netlist: [rename_cells_off_nets] cells renamed off the names of nets"
 
 # Cells without a signal pin (taps, fill, decap) have no function.
 set physical {}
