@@ -491,9 +491,9 @@ and the reloads of phases 2 and 3 run with the keys held back.
    * - 3, rail loss
      - After 560 results, with W in service, drops the rail and
        ``w_pwr_ack`` together while ``W_PWR_REQ`` stays set. Until the clamps
-       close, W's returns carry random values. The rail stays off for 300
-       cycles in traffic. W then recovers as in phase 2, and a CTRL write sets
-       ``W_EN`` before ``LOST_CLEAR``.
+       close, W's returns and the tails of its scan chains carry random
+       values. The rail stays off for 300 cycles in traffic. W then recovers
+       as in phase 2, and a CTRL write sets ``W_EN`` before ``LOST_CLEAR``.
      - the clamps close within 3 cycles, CTRL reads ``W_ISO`` and
        ``W_PWR_REQ``, STATUS reads ``W_LOST`` and ``W_RESET``, and ``W_EN``
        stays clear until ``LOST_CLEAR`` is written
@@ -512,6 +512,12 @@ at the drop may become unknown. A run stops with
 ``POWERDOWN FAIL`` at the end of the first phase with an error, and prints
 ``POWERDOWN PASS`` only after phase 4. The make target fails unless the run
 passed.
+
+The clamps are found by name, and each clamp's input from pipe W by its
+driver, because timing repair may swap the two inputs of an AND gate. The
+bench forces that input during a loss and reads the other as the enable.
+Before simulating, the hooks fail when an always-on cell input is driven
+from PD_W other than through a clamp.
 
 Bad inputs
 ~~~~~~~~~~
@@ -548,10 +554,11 @@ settles after the falling edge.
 Limits
 ~~~~~~
 
-- Returns of a failing rail are random but known. A four-state value would
-  carry an unknown valid into every context that the scheduler could touch,
-  while the specification lets three returns through and recovers from any
-  value. The run shows that recovery, not the behaviour of a collapsing rail.
+- Returns and scan tails of a failing rail are random but known. A
+  four-state value would carry an unknown valid into every context that the
+  scheduler could touch, while the specification lets three returns through
+  and recovers from any value. The run shows that recovery, not the
+  behaviour of a collapsing rail.
 - No scan chain is shifted, and no timing check is simulated.
 
 Surviving mutants

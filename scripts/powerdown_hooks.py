@@ -75,9 +75,13 @@ def main():
 
     # INSTANCES AND REGISTERS OF THE TOP
     instances = []
-    for cell, name in re.findall(r"^\s*([A-Za-z_]\w*)\s+" + IDENTIFIER + r"\s*\(", top, re.M):
+    connections = {}
+    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+" + IDENTIFIER + r"\s*\((.*?)\);", top, re.S | re.M):
+        cell, name = match[1], match[2].strip().lstrip("\\")
         if cell in cell_models:
-            instances.append((cell, name.strip().lstrip("\\")))
+            instances.append((cell, name))
+            connections[name] = {pin: re.sub(r"\s+", "", net).lstrip("\\")
+                                 for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s*(?:\[\d+\])?|[^()]*?)\s*\)", match[3])}
     registers = {}
     for range_text, name, array in re.findall(r"^\s*reg\s+" + RANGE + r"\s*" + IDENTIFIER + r"\s*" + RANGE + r"\s*;", top, re.M):
         if not array:
@@ -172,34 +176,68 @@ def main():
         reset_signal = ("!" if pin.startswith("QN") else "") + f"{reference(name)}.{pin}"
     lines += ["function automatic logic w_in_reset();", f"  return {reset_signal};", "endfunction", ""]
 
-    # CLAMP INPUTS
-    # A failing rail drives any value into the clamps until they close.
-    # Icarus takes the value of a forced bit once, so the bench forces again
-    # each time it changes failing_returns.
+    # CLAMPS
+    # Timing repair may swap the two inputs of an AND clamp, so each clamp's
+    # input from pipe W is found by its driver and not by its pin name.
+    drivers = {}
+    for cell, name in instances:
+        for pin in cell_models[cell].outputs:
+            if pin in connections[name]:
+                drivers[connections[name][pin]] = name
+
+    def from_w(net):
+        return (re.fullmatch(r"\d+'[bhd][0-9a-fA-F]+", net) is not None or in_w(re.sub(r"\[\d+\]$", "", net))
+                or in_w(drivers.get(net, "")))
+
     clamps = {}
     for cell, name in instances:
         match = re.fullmatch(r"u_w_clamp\.g_clamp\[(\d+)\]\.u_and", name)
         if match:
-            clamps[int(match[1])] = name
+            sides = [pin for pin in ("A", "B") if from_w(connections[name].get(pin, ""))]
+            if len(sides) != 1:
+                fail(f"{name} has {len(sides)} inputs from pipe W")
+            clamps[int(match[1])] = (name, sides[0], "B" if sides[0] == "A" else "A")
     if sorted(clamps) != list(range(131)):
         fail(f"found {len(clamps)} of the 131 clamps")
-    valid_clamp = reference(clamps[0])
+    swapped = sum(1 for _, pin, _ in clamps.values() if pin == "B")
+
+    # Only a clamp may take a signal of PD_W into the always-on domain.
+    clamp_inputs = {(name, pin) for name, pin, _ in clamps.values()}
+    unclamped = []
+    for cell, name in instances:
+        if in_w(name):
+            continue
+        for pin, net in connections[name].items():
+            if pin not in cell_models[cell].outputs and in_w(drivers.get(net, "")) and (name, pin) not in clamp_inputs:
+                unclamped.append(f"{name}/{pin} from {drivers[net]}")
+    if unclamped:
+        fail(f"{len(unclamped)} always-on inputs driven from PD_W without a clamp, first {', '.join(unclamped[:3])}")
+
+    # A failing rail drives any value into the clamps until they close, on
+    # the returns and on the tails of W's scan chains alike. Icarus takes the
+    # value of a forced bit once, so the bench forces again each time it
+    # changes failing_outputs.
+    valid_clamp, _, valid_enable = clamps[0]
+    valid_clamp = reference(valid_clamp)
     lines += ["function automatic logic w_return_valid();", f"  return {valid_clamp}.Y;", "endfunction", "",
-              "function automatic logic clamps_closed();", f"  return {valid_clamp}.B === 1'b0;", "endfunction", "",
-              "task automatic open_valid_clamp();", f"  force {valid_clamp}.B = 1'b1;", "endtask", ""]
-    lines.append("logic [128:0] failing_returns;")
-    lines.append("task automatic force_returns();")
-    for index in range(129):
-        lines.append(f"  force {reference(clamps[index])}.A = failing_returns[{index}];")
+              "function automatic logic clamps_closed();", f"  return {valid_clamp}.{valid_enable} === 1'b0;",
+              "endfunction", "",
+              "task automatic open_valid_clamp();", f"  force {valid_clamp}.{valid_enable} = 1'b1;", "endtask", ""]
+    lines.append("logic [130:0] failing_outputs;")
+    lines.append("task automatic force_failing_outputs();")
+    for index in range(131):
+        name, pin, _ = clamps[index]
+        lines.append(f"  force {reference(name)}.{pin} = failing_outputs[{index}];")
     lines += ["endtask", ""]
-    lines.append("task automatic release_returns();")
-    for index in range(129):
-        lines.append(f"  release {reference(clamps[index])}.A;")
+    lines.append("task automatic release_failing_outputs();")
+    for index in range(131):
+        name, pin, _ = clamps[index]
+        lines.append(f"  release {reference(name)}.{pin};")
     lines += ["endtask", ""]
 
     Path(args.output).write_text("\n".join(lines))
     print(f"powerdown_hooks: {len(w_instances)} cells and {len(w_registers)} registers of pipe W, "
-          f"{len(aon)} always-on flops or registers ({aon_bits} bits)")
+          f"{len(aon)} always-on flops or registers ({aon_bits} bits), {swapped} of 131 clamps with pipe W on pin B")
 
 
 main()

@@ -36,6 +36,11 @@ module powerdown_tb;
   string fault = "";
   int last_phase = 4;
 
+  // +keep_going runs every phase after a failure, and +dump=FILE writes the
+  // nets of the top from just before the rail loss until the clamps close.
+  logic keep_going = 1'b0;
+  string dump_file = "";
+
   // DELAYS
   // With SDF the outputs must settle before the falling edge of clk, where
   // the bench samples them.
@@ -90,9 +95,15 @@ module powerdown_tb;
 
   // Returns of a failing rail pass the open clamps with random words until
   // the clamps close, as the specification allows for a loss. A four-state
-  // value there would only show the simulator's pessimism.
+  // value there would only show the simulator's pessimism. The tails of W's
+  // scan chains pass the same clamps to scan_out[1:0] and get random values
+  // too.
   logic failing = 1'b0;
   int failing_cycles = 0;
+
+  function automatic logic [130:0] random_outputs();
+    return {2'($urandom), $urandom, $urandom, $urandom, $urandom, 1'($urandom)};
+  endfunction
 
   task automatic rail_down();
     logic [OUTPUT_BITS-1:0] output_state;
@@ -100,11 +111,12 @@ module powerdown_tb;
     w_rail_off();
     rail_downs++;
     results_at_rail_down = results_taken;
+    x_cycles = 0;
     if (!clamps_closed()) begin
       failing = 1'b1;
       failing_cycles = 0;
-      failing_returns = {$urandom, $urandom, $urandom, $urandom, 1'($urandom)};
-      force_returns();
+      failing_outputs = random_outputs();
+      force_failing_outputs();
     end
     sample_aon(aon_state);
     output_state = outputs();
@@ -131,17 +143,17 @@ module powerdown_tb;
       failing_cycles++;
       if (clamps_closed()) begin
         failing = 1'b0;
-        release_returns();
+        release_failing_outputs();
         w_rail_off();
         $display("clamps closed %0d cycles after the rail failed", failing_cycles);
       end else if (failing_cycles > CLAMP_DELAY) begin
         fail($sformatf("clamps still open %0d cycles after the rail failed", failing_cycles));
         failing = 1'b0;
-        release_returns();
+        release_failing_outputs();
         w_rail_off();
       end else begin
-        failing_returns = {$urandom, $urandom, $urandom, $urandom, 1'($urandom)};
-        force_returns();
+        failing_outputs = random_outputs();
+        force_failing_outputs();
       end
     end
 
@@ -327,7 +339,7 @@ module powerdown_tb;
       if (settle >= 471.0)
         fail("an output settled after the falling edge of clk");
     end
-    if (errors > 0) begin
+    if (errors > 0 && (!keep_going || number == last_phase)) begin
       $display("POWERDOWN FAIL: %0d errors by the end of phase %0d, %s", errors, number, name);
       $finish;
     end
@@ -353,6 +365,9 @@ module powerdown_tb;
       fault = "";
     if (!$value$plusargs("last_phase=%d", last_phase))
       last_phase = 4;
+    keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("dump=%s", dump_file))
+      dump_file = "";
     if (fault != "" && fault != "open_clamp" && fault != "no_reload") begin
       fail($sformatf("unknown fault %s", fault));
       $finish;
@@ -439,6 +454,16 @@ module powerdown_tb;
     // The rail and the acknowledge drop together with the request still set,
     // and come back once the hold ends.
     rail_held = 1'b1;
+    if (dump_file != "") begin
+      $dumpfile(dump_file);
+      $dumpvars(1, dut);
+      fork
+        begin
+          repeat (CLAMP_DELAY + 8) @(negedge clk);
+          $dumpoff;
+        end
+      join_none
+    end
     rail_fault = 1'b1;
     wait_rail_off();
     repeat (8) @(negedge clk);
