@@ -519,6 +519,19 @@ bench forces that input during a loss and reads the other as the enable.
 Before simulating, the hooks fail when an always-on cell input is driven
 from PD_W other than through a clamp.
 
+Two plusargs help to find the source of an unknown. ``+keep_going`` runs
+every phase after a failure, and ``+dump=FILE`` writes a VCD of the nets of
+the top from the cycle before the rail loss until the clamps have closed.
+``scripts/powerdown_trace.py`` reads that VCD with the netlist of the run's
+work folder (``WORK``, which is ``CHECKS_DIR/powerdown``). It lists the
+always-on nets that turn unknown in time order, or walks one net or cell back
+through its drivers and flops to a cell of PD_W or a cell with no unknown
+input::
+
+    make check-powerdown POWERDOWN_PLUSARGS="+keep_going +dump=FILE" ...
+    python3 scripts/powerdown_trace.py WORK/design.v FILE [NET] \
+      --models WORK/cells.v --domain-cells WORK/domain_cells.txt
+
 Bad inputs
 ~~~~~~~~~~
 
