@@ -213,23 +213,178 @@ Before and after
      - 0 in phases 0 to 2, 20 in phase 3
      - 0
 
+Cause of the rail-loss failure
+------------------------------
+
+The build folder of final-third had been reused, so its netlist was gone. We
+rebuilt RTL 65b3fee through placement with the current flow in a folder of
+our own, and ran the bench on it, on the RTL and on the databases of the
+current RTL (2fc07c4) from the main build. Each run used one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design and database
+     - Bench
+     - Result
+   * - RTL 2fc07c4
+     - before the fix
+     - fails in phase 2, see below
+   * - 65b3fee, ``4_5_place_detail.odb``
+     - before the fix
+     - fails in phase 3, only ``scan_out[1:0]`` unknown in cycle 103794
+   * - 65b3fee, the same with the inputs of one clamp swapped
+     - before the fix
+     - fails in phase 3, ``u_sched.g_context[11].state_stored[41]`` and
+       ``scan_out[1:0]`` unknown in cycle 103794
+   * - 65b3fee, ``4_5_place_detail.odb``
+     - after the fix
+     - passes all five phases, 1,100 results in 188,564 cycles, 686 s
+   * - 65b3fee, the same with the inputs of one clamp swapped
+     - after the fix
+     - passes all five phases, 743 s
+   * - RTL 2fc07c4, and 2fc07c4's ``4_5_place_detail.odb``
+     - after the fix, ``+keep_going``
+     - rail loss clean, fails at each restart, see below
+
+The always-on flop counts of 65b3fee at the three drops, 9,946, 10,074 and
+10,074 of 10,162 bits, are those of final-third. On the placed database of
+65b3fee the rail loss fails with the old bench only on the tails of W's scan
+chains::
+
+    rail of W off in cycle 103793 with the clamps open: 10074 of 10162 always-on flop bits and 84 of 84 output bits known, 5370 signals of W forced unknown
+    error in cycle 103794: an always-on flop or block output became unknown
+      outputs: 1000000011111000000110100001100001000000000000000000000000000000000001010001010101xx
+
+We found two faults of the bench, and no fault of the design or the flow in
+any netlist that we could check.
+
+- While the clamps were still open after a loss, the bench drove W's returns
+  with random words but left the tails of W's scan chains unknown, so
+  ``scan_out[1:0]`` went unknown through clamps 129 and 130. The
+  specification lets a failing rail through for three cycles on every
+  output of W, so the tails now get random values as the returns do.
+- The hooks forced the random value onto pin A of each clamp and read pin B
+  as the enable. Timing repair swaps the inputs of gates on its worst paths
+  (RSZ-0043 ``Swapped pins on 26 instances`` at placement of 65b3fee, 66 in
+  the clock tree stage of 2fc07c4). The worst setup path of final-third
+  started at ``u_pwr_ctrl.ctrl_w_iso$_SDFF_PP1_/QN``, which drives the clamp
+  enables, and ended at
+  ``u_pool.g_context[0].u_packet1_gate.u_icg_copy_1/ENA``, so the clamps lay
+  on paths that repair worked on. On a swapped clamp the bench
+  forced the random value onto the enable net and W's forced unknown passed
+  on pin B. The hooks now find W's input of each clamp by its driver.
+
+The first fault only makes block outputs unknown. The second makes
+always-on flops unknown in the first cycle after the loss, as on
+final-third, and we take it as the cause there. A swapped clamp still
+isolates, since an AND gate is symmetric, so this is no fault of the
+netlist. Repair can also clone a gate (RSZ-0049), and a clone of a clamp
+would join PD_W through its input from W and be a real crossing. The
+record of the first ECO round gives the PD_W check of ``make final-checks``
+as passed on final-third. That check fails on any member of PD_W that is
+neither a cell of ``u_pipe_w`` nor a buffer or inverter, so final-third had
+no such clone. We reproduced the failure by
+swapping the inputs of
+``u_w_clamp.g_clamp[1].u_and`` (``ret_word[0]``) in the placed netlist of
+65b3fee. ``scripts/powerdown_trace.py`` walked the first unknown flop back
+to PD_W in the same cycle::
+
+    u_sched.state_next[1196] = x from u_sched._19868_ (AO22x1_ASAP7_75t_L, always-on).Y
+    ...
+    ret_word_w[0] = x from u_w_clamp.g_clamp[1].u_and (AND2x2_ASAP7_75t_L, always-on).Y, inputs A=1(net3438) B=x(pipe_w_ret_word[0])
+    pipe_w_ret_word[0] = x from u_pipe_w._1641_ (INVx1_ASAP7_75t_L, PD_W).Y
+
+At 65b3fee admission took the divergence of W's return in the same cycle
+(``admit_fire`` from ``grant[PIPE_W]`` from ``split[PIPE_W]``, which compares
+``ret_word_w[9:0]`` with ``ret_word_w[19:10]``). An unknown bit of the child
+addresses therefore reached ``admit_fire``, and with it ``u_key_in.count``,
+``key_ready`` and the packet of the admitted context, which are the flops
+that failed on final-third. In our reproduction the random valid and kind of
+that cycle made no divergence, and the unknown bit reached the node address
+of the context at WB instead.
+
+The hooks also now fail before simulating when an always-on input is driven
+from PD_W other than through a clamp. A netlist with one scheduler inverter
+moved onto ``pipe_w_ret_word[0]`` failed with ``1 always-on inputs driven
+from PD_W without a clamp, first u_sched._16069_/A from u_pipe_w._1641_``.
+On every netlist above the only such inputs are the 131 clamp inputs, and
+the 5,370 members of PD_W at 65b3fee are cells of ``u_pipe_w`` and repair
+buffers.
+
+Both bad inputs still fail with the fixed bench on the placed database of
+65b3fee, and make exits with status 2::
+
+    error in cycle 60171: clamps still open 4 cycles after the rail failed
+    POWERDOWN FAIL: 1 errors by the end of phase 1, orderly power-down
+
+    fault no_reload: W's rules not reloaded after the power-down
+    error in cycle 61914: an always-on flop or block output became unknown
+      unknown: u_pool.g_context[0].packet0[0]$_DFF_P_.QN
+
+Two further changes came out of these runs. The unknown count that reports
+a failure was kept over the whole run, so a second failing drop went
+unreported. It now starts again at each drop. The placed database of the
+current flow names each tie cell after its net, and Icarus rejected the
+netlist, so the netlist writer renames such cells as the final stage does.
+
+Unknowns at each restart of the current RTL
+-------------------------------------------
+
+Since 57a2daa the free contexts that a divergence on W could take are
+written in every cycle from W's return word (``pcl_sched``, ``fetch_moved``
+and ``moved`` of ``PIPE_W``). W's return register has no reset
+(``pcl_pipe``, ``ret_word <= return_word``), so it holds the unknown that
+the bench gives every store of W at power-up until W's first return. When
+the CTRL write of the restart clears ``W_ISO``, a free context takes it::
+
+    rail of W on in cycle 61833, its cells start unknown
+    error in cycle 61845: an always-on flop or block output became unknown
+      unknown: u_sched.g_context[1].fetch_stored
+
+The RTL and the netlists of 2fc07c4 fail in this way once after each of the
+three restarts, in cycles 61845, 104909 and 147827 and in contexts 1, 1 and
+8. The rail loss itself leaves every always-on flop known. The Tonasket-PCL
+specification (Contexts and walks) states that a free context holds nothing
+that is read before it is allocated, so these unknowns cannot reach a
+result. The requirement of no unknown at any always-on flop is not met,
+however, and the bench has not been changed. Either of these would meet
+it, and which one is a decision for the design:
+
+- ``pcl_pipe`` clears its return word while ``rst`` is high, with the
+  word's clock gate open in reset. W's reset lasts at least four cycles of
+  ``w_clk`` before ``W_ISO`` can be cleared, so the word is known when the
+  clamps open. This also clears pipe A's word at each core reset.
+- The bench leaves the records of free contexts out of its check, as the
+  specification allows.
+
+The command ``make check-powerdown`` therefore fails on the current RTL in
+phase 2. We ran the runs of 2fc07c4 with ``+keep_going`` to see the later
+phases.
+
 What failed or went unchecked
 -----------------------------
 
-- The zero-delay run on the final netlist fails at the rail loss in
-  phase 3, with always-on flops unknown, for a reason not yet found. This
-  is a listed miss. The core reset with W up has not run on the netlist.
+- The zero-delay run on the final netlist of final-third failed at the rail
+  loss in phase 3, with always-on flops unknown. Its netlist was gone when
+  we traced the failure, so the swapped clamps that we take as the cause
+  were not seen in it. The core reset with W up has not run on a routed netlist.
+- Our rebuild of 65b3fee went through placement and the clock tree stage
+  only, since routing needs far more memory than these runs had. The
+  routing and ECO stages of final-third were not repeated.
+- The current RTL fails at each restart, as described above, until the
+  design or the bench is changed.
 - No run with SDF completed. The slow corner ran for 79 minutes without a
   visible phase end and was stopped, and the fast corner did not run. The
   verdict above is zero-delay only.
 - With SDF, timing checks are left out, as are 287 wire delays at the
   block's ports and 34 into the macros. The conditional delays of each pin
   pair are merged into one.
-- The returns of a failing rail are random values, not unknowns. A run with
-  unknowns through the open clamps was not made.
-- The runs on the RTL used the bench before its last two fixes. All five
-  phases ended with no error, with 1,100 results in 188,564 cycles. That
-  bench then printed ``POWERDOWN STOPPED`` instead of ``POWERDOWN PASS``,
-  because its phase limit also stopped the last phase. The RTL has not run
-  with the fixed bench.
+- The returns and scan tails of a failing rail are random values, not
+  unknowns. A run with unknowns through the open clamps was not made.
+- The runs on the RTL of 65b3fee used the bench before its last two fixes.
+  All five phases ended with no error, with 1,100 results in 188,564
+  cycles. That bench then printed ``POWERDOWN STOPPED`` instead of
+  ``POWERDOWN PASS``, because its phase limit also stopped the last phase.
+  The RTL of 65b3fee has not run with the fixed bench.
 - No scan chain was shifted.

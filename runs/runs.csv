@@ -86,3 +86,5 @@ ir-trial-b,signoff_fifth,65b3fee,14,2,sign-off ir on route-fifth with VSS on the
 ir-trial-c,signoff_fifth,65b3fee,14,2,sign-off ir on route-fifth with the sources of flow/ir_grid.py (VDD 1.77% VDD_W 0.77% VSS 2.02%),func,,,,,,,
 handoff-views,handoff_views,65b3fee,14,2,hand-off views of final-third (timing views within 0.32 ps of flat timing in setup and input hold; output hold 6 to 21 ps optimistic),,,,,,,,
 eco-cells-first,signoff_fifth,65b3fee,14,8,ECO with 126 new cells on route-fifth (router not ended at the stop: 816 125 94 markers after passes 0 to 2),func,,,,,,,
+powerdown-rebuild,powerdown_final,65b3fee,14,1,power-down simulation of 65b3fee placed again with the current flow: all five phases pass with the fixed bench; the old bench fails at the rail loss on scan_out[1:0] and with a swapped clamp on always-on flops,func,,,,,,,
+powerdown-current,powerdown_final,2fc07c4,14,1,power-down simulation of the current RTL and its placed netlist: the rail loss is clean and each restart leaves a free context's record unknown from W's unreset return word,func,,,,,,,
