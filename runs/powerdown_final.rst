@@ -237,15 +237,20 @@ current RTL (2fc07c4) from the main build. Each run used one thread.
      - before the fix
      - fails in phase 3, ``u_sched.g_context[11].state_stored[41]`` and
        ``scan_out[1:0]`` unknown in cycle 103794
+   * - RTL 65b3fee
+     - after the fix
+     - passes all five phases, 106 s
    * - 65b3fee, ``4_5_place_detail.odb``
      - after the fix
      - passes all five phases, 1,100 results in 188,564 cycles, 686 s
    * - 65b3fee, the same with the inputs of one clamp swapped
      - after the fix
      - passes all five phases, 743 s
-   * - RTL 2fc07c4, and 2fc07c4's ``4_5_place_detail.odb``
+   * - RTL 2fc07c4, and 2fc07c4's ``4_5_place_detail.odb`` and
+       ``5_1_cts.odb``
      - after the fix, ``+keep_going``
-     - rail loss clean, fails at each restart, see below
+     - rail loss clean, fails at each restart, 1,100 results match, see
+       below
 
 The always-on flop counts of 65b3fee at the three drops, 9,946, 10,074 and
 10,074 of 10,162 bits, are those of final-third. On the placed database of
@@ -382,9 +387,4 @@ What failed or went unchecked
   pair are merged into one.
 - The returns and scan tails of a failing rail are random values, not
   unknowns. A run with unknowns through the open clamps was not made.
-- The runs on the RTL of 65b3fee used the bench before its last two fixes.
-  All five phases ended with no error, with 1,100 results in 188,564
-  cycles. That bench then printed ``POWERDOWN STOPPED`` instead of
-  ``POWERDOWN PASS``, because its phase limit also stopped the last phase.
-  The RTL of 65b3fee has not run with the fixed bench.
 - No scan chain was shifted.
