@@ -97,3 +97,5 @@ grt-tenth,rebuild_enables,1192817,14,8,global-route stage of cts-tenth (failed w
 place-rob-old,rebuild_enables,1192817,14,6,detailed placement of the current RTL with pcl_rob.sv of 65b3fee (HPWL 619107 um; global-route probe 907645 um),func,31.42,0.0,,0,,,
 place-rob-written,rebuild_enables,1192817,14,8,detailed placement of the current RTL with u_rob's result gate on written (HPWL 975368 um; global-route probe 1401453 um),func,2.83,0.0,,37,,,
 place-density-55,rebuild_enables,1192817,14,8,detailed placement of the current RTL at a target density of 0.55 (HPWL 910329 um; global-route probe 1320992 um),func,-166.0,-417.44,,3,,,
+powerdown-rebuild,powerdown_final,65b3fee,14,1,power-down simulation of 65b3fee placed again with the current flow: all five phases pass with the fixed bench; the old bench fails at the rail loss on scan_out[1:0] and with a swapped clamp on always-on flops,func,,,,,,,
+powerdown-current,powerdown_final,2fc07c4,14,1,power-down simulation of the current RTL and its placed netlist: the rail loss is clean and each restart leaves a free context's record unknown from W's unreset return word,func,,,,,,,
