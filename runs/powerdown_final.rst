@@ -374,9 +374,13 @@ What failed or went unchecked
   loss in phase 3, with always-on flops unknown. Its netlist was gone when
   we traced the failure, so the swapped clamps that we take as the cause
   were not seen in it. The core reset with W up has not run on a routed netlist.
-- Our rebuild of 65b3fee went through placement and the clock tree stage
-  only, since routing needs far more memory than these runs had. The
-  routing and ECO stages of final-third were not repeated.
+- Our rebuild of 65b3fee went through placement only. Its clock tree stage,
+  on one thread, swapped pins on 47 instances and cloned 5 in its setup
+  repair. We stopped it after 289 minutes, still in its threshold-voltage
+  pass and before hold repair, so it wrote no database and we do not know
+  whether it swapped a clamp. Routing needs far more memory
+  than these runs had, and the routing and ECO stages of final-third were
+  not repeated.
 - The current RTL fails at each restart, as described above, until the
   design or the bench is changed.
 - No run with SDF completed. The slow corner ran for 79 minutes without a
