@@ -392,11 +392,13 @@ module pcl_pipe (
   end
 
   // RETURN REGISTER
+  // The return word resets, because the free contexts of pcl_sched load it in
+  // every cycle and would otherwise hold unknowns after pipe W powers up.
   logic return_clk;
 
   pcl_clock_gate u_return_gate (
     .clk      (clk),
-    .enable   (cut_valid),
+    .enable   (cut_valid || rst),
     .scan_en  (scan_en),
     .gated_clk(return_clk)
   );
@@ -410,7 +412,11 @@ module pcl_pipe (
   end
 
   always_ff @(posedge return_clk) begin
-    ret_word <= return_word;
+    if (rst) begin
+      ret_word <= '0;
+    end else begin
+      ret_word <= return_word;
+    end
   end
 
 endmodule
