@@ -38,6 +38,9 @@ module pcl_rob (
   logic [5:0] tail;
   logic [6:0] occupancy;
   logic [6:0] occupancy_next;
+  logic [6:0] occupancy_allocated;
+  logic       room_held;
+  logic       room_released;
 
   // ALLOCATION
   logic [ENTRIES-1:0] alloc_enable0;
@@ -178,13 +181,18 @@ module pcl_rob (
         tail <= alloc_pair ? tail + 6'd2 : tail_next1;
       end
       occupancy <= occupancy_next;
-      alloc_room <= occupancy_next <= 7'(ENTRIES - 2);
+      alloc_room <= release_head ? room_released : room_held;
     end
   end
 
   // The room for a pair is registered a cycle ahead, because admission
   // feeds the gate enables of the pool, the scheduler and the tags.
-  assign occupancy_next = occupancy + (alloc_valid ? (alloc_pair ? 7'd2 : 7'd1) : 7'd0) - (release_head ? 7'd1 : 7'd0);
+  // result_ready arrives late in the cycle, so the release only selects
+  // between two comparisons that are made without it.
+  assign occupancy_allocated = occupancy + (alloc_valid ? (alloc_pair ? 7'd2 : 7'd1) : 7'd0);
+  assign occupancy_next = occupancy_allocated - (release_head ? 7'd1 : 7'd0);
+  assign room_held = occupancy_allocated <= 7'(ENTRIES - 2);
+  assign room_released = occupancy_allocated - 7'd1 <= 7'(ENTRIES - 2);
 
   // RESULT REGISTER
   always_ff @(posedge clk) begin
