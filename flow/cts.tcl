@@ -471,8 +471,16 @@ swap_threshold_voltage 20
 report_tree_quality 5_1_cts_before_hold
 
 # With 10 ps of margin here, the extracted routes of final-second still missed hold by up to 9.8 ps at FF.
+#
+# Scan links take 10 ps. A link joins two neighbouring registers by a few microns of wire, so its data path has
+# none of the estimate error behind the 20 ps. Under the OCV derates a link between registers of one leaf net has
+# 10 to 20 ps of hold slack, and with the 20 ps margin on cts-tenth 3,281 of the 5,636 hold buffers fed scan inputs.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
 set before_hold [instance_names]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 20 -verbose
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin 10 -verbose
 set hold_buffers [llength [instances_since $before_hold]]
 legalize [instances_since $before]
 source flow/connect_supplies.tcl
