@@ -3,7 +3,6 @@ open_stage 4_1_scan_replace.odb $::env(FLOW_SDC)
 
 # Synthesis buffers go, so that placement and repair size the nets afresh.
 remove_buffers
-set before [instance_names]
 
 # The scan enable reaches every flop, and the placer's buffering strings it
 # into chains. It gets its own tree after placement instead, and until then
@@ -11,13 +10,16 @@ set before [instance_names]
 set_dont_touch [get_nets scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
-set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+# Placement follows wire and congestion only. In timing-driven mode the placer weighted nets by a slack taken while
+# the cells still overlapped and unbuffered nets read -2.5 ns, and nearly equal netlists placed with 0.62 to 1.31
+# million um of wire. Its own congestion estimate read at most 1.1 in the worst tiles while global routing overflowed
+# across the band below the macros, so it judges congestion with the global router and that stage's layer adjustment.
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.15
+global_placement -routability_driven -routability_use_grt -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
-# The placer's first timing pass keeps the buffers that it inserts.
-join_power_domain [instances_since $before]
 connect_supplies
 fence_power_domain
 
