@@ -50,7 +50,10 @@ SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L
 # PLACEMENT
 # M8 and M9 carry power only, and the top keeps a third of M7 in bands.
 MAX_ROUTING_LAYER = M7
-PLACE_DENSITY = 0.62
+# At 0.62, near the cells' share of the free area, the placer's last spreading pushed logic into the macro channels
+# and placements of nearly equal netlists took 0.62 to 1.31 million um of wire. At 0.70 the band below the macros
+# holds the logic.
+PLACE_DENSITY = 0.70
 PLACE_PAD = 1
 FLOW_SDC = constraints/pcl_slice_flow.sdc
 
