@@ -30,7 +30,7 @@ LIB_FILES = $(SLOW_LIBS)
 
 export RESULTS_DIR REPORTS_DIR LOG_DIR RTL_FILES PCL_BUILD_DIR LIB_FILES
 
-.PHONY: all signoff pictures synth floorplan pdn place sta cts global-route route eco final gds final-sta ci-flow clean FORCE
+.PHONY: all signoff pictures route-probe synth floorplan pdn place sta cts global-route route eco final gds final-sta ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: sta
@@ -187,6 +187,18 @@ $(REPORTS_DIR)/sta.ok: $(STAMP_DIR)/sta
 	  MODE=$$mode STAGE_DB=4_5_place_detail.odb $(OPENROAD) -log $(LOG_DIR)/sta_$$mode.log flow/sta.tcl || exit 1; \
 	done
 	@touch $@
+
+# ROUTE PROBE
+# Five congestion passes of the global router on a placed or tree database, to judge a placement before the tree and
+# routing stages. Its overflow and wire length are in the log, its demand map in the picture.
+PROBE_DB ?= 4_5_place_detail.odb
+export PROBE_DB
+
+route-probe:
+	$(OPENROAD) -log $(LOG_DIR)/route_probe.log flow/route_probe.tcl
+	$(OPENDB_PYTHON) flow/congestion_tiles.py $(RESULTS_DIR)/route_probe.odb $(REPORTS_DIR)/route_probe_tiles.txt
+	klayout -zz -rd tiles_file=$(REPORTS_DIR)/route_probe_tiles.txt -rd png_file=$(REPORTS_DIR)/route_probe.png -r flow/congestion_image.py
+	@grep -E "GRT-0018|^Total " $(LOG_DIR)/route_probe.log
 
 # PICTURES
 pictures: $(REPORTS_DIR)/layout.png $(REPORTS_DIR)/congestion.png
