@@ -702,7 +702,9 @@ Every unit takes the synchronized reset of its clock, ``core_rst`` or
 ``pcl_pwr_ctrl``. Every unit with a clock gate takes ``scan_en`` for the gate's
 test enable. Register groups that load rarely (context fields, reorder-buffer
 entries, CSR staging words, pipe stage registers) are clocked through
-``pcl_clock_gate``.
+``pcl_clock_gate``. In each pipe the stage valid flags and the return register
+reset, and the other stage registers do not. The return register's gate opens
+during reset so that its reset takes effect.
 
 A gate's clock pin is reached well before the clock pins of its registers, and
 the kit ICG needs about 60 ps of setup, so a late signal costs more on a gate
@@ -877,7 +879,11 @@ no data and opens no clock gate. The free contexts that divergence could take
 are written in every cycle from the moved packet of their pipe, and the
 decision reaches only the ungated flags (``ready``, ``live``, ``walking``, the
 history and the age order). A free context holds nothing that is read before
-it is allocated, so these writes have no effect when no packet moves.
+it is allocated, so these writes have no effect when no packet moves. The
+return register of each pipe resets, so the free contexts hold zeros after a
+reset and after pipe W powers up. Without that reset they would take the
+unknown contents of W's return register when the clamps open after a
+power-up, since W returns nothing until its first fetch.
 
 ``pcl_sched`` takes a new load op only after it has seen ``load_request`` low.
 ``EMPTY`` counts load ops in flight as well as packets and fetches.
