@@ -367,6 +367,70 @@ The command ``make check-powerdown`` therefore fails on the current RTL in
 phase 2. We ran the runs of 2fc07c4 with ``+keep_going`` to see the later
 phases.
 
+Reset of the return word
+------------------------
+
+RTL f2430d4 takes the first of the two fixes. ``pcl_pipe`` clears
+``ret_word`` while ``rst`` is high, and the word's clock gate opens in reset
+(``cut_valid || rst``). W's return word is therefore zero when the clamps
+open after a power-up, and a free context that loads W's moved packet takes
+zeros. Pipe A's word is cleared by each core reset as well.
+
+``make check-powerdown-rtl`` (powerdown-reset-rtl) passed all five phases on
+this RTL in 86 s on one thread::
+
+    rail of W on in cycle 61833, its cells start unknown
+    426 W returns after the restart
+    phase 2, restart, ended in cycle 103792 with 560 results and 0 errors
+    rail of W off in cycle 103793 with the clamps open: 10122 of 10210 always-on flop bits and 84 of 84 output bits known, 59 signals of W forced unknown
+    clamps closed 3 cycles after the rail failed
+    POWERDOWN PASS: 1100 results match in 188564 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - RTL 2fc07c4 (powerdown-current)
+     - RTL f2430d4 (powerdown-reset-rtl)
+   * - First error
+     - cycle 61845, ``u_sched.g_context[1].fetch_stored`` unknown
+     - none
+   * - Restarts that leave a free context unknown
+     - 3 of 3
+     - 0 of 3
+   * - Results that match the model
+     - 1,100, with ``+keep_going``
+     - 1,100
+   * - Verdict
+     - ``POWERDOWN FAIL`` in phase 2
+     - ``POWERDOWN PASS``
+
+Both bad inputs still fail on this RTL, and make exited with status 2 each
+time. With ``open_clamp`` the unknown valid of W also reached a free context
+about 1,200 cycles after the power-down, which it did not on the netlists of
+65b3fee::
+
+    error in cycle 60171: clamps still open 4 cycles after the rail failed
+    error in cycle 61372: an always-on flop or block output became unknown
+      unknown: u_sched.g_context[9].fetch_stored
+      unknown: u_sched.g_context[9].state_stored
+    POWERDOWN FAIL: 2 errors by the end of phase 1, orderly power-down
+
+With ``no_reload`` the run stopped in phase 2 after 20 errors::
+
+    fault no_reload: W's rules not reloaded after the power-down
+    error in cycle 61914: an always-on flop or block output became unknown
+      unknown: u_rob.done
+
+The sign-off function checks on the same RTL (function-return-reset) passed
+with lines at 99.7% and branches at 99.6%, as before, and with 27 of 30
+mutants and 18 of 20 in control logic caught, the five survivors being those
+of function-enables. Those
+benches run in two states, so only the power-down simulation can show an
+unknown return word, and no mutant was drawn on the new reset. The placed and
+final netlists of this RTL have not been built, so ``make check-powerdown``
+has not run on them, nor has any run with SDF.
+
 What failed or went unchecked
 -----------------------------
 
@@ -381,8 +445,9 @@ What failed or went unchecked
   whether it swapped a clamp. Routing needs far more memory
   than these runs had, and the routing and ECO stages of final-third were
   not repeated.
-- The current RTL fails at each restart, as described above, until the
-  design or the bench is changed.
+- RTL 2fc07c4 fails at each restart, as described above. RTL f2430d4, with
+  the reset of the return word, passes on the RTL only. Its netlists have
+  not been simulated.
 - No run with SDF completed. The slow corner ran for 79 minutes without a
   visible phase end and was stopped, and the fast corner did not run. The
   verdict above is zero-delay only.

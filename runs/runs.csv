@@ -99,3 +99,7 @@ place-rob-written,rebuild_enables,1192817,14,8,detailed placement of the current
 place-density-55,rebuild_enables,1192817,14,8,detailed placement of the current RTL at a target density of 0.55 (HPWL 910329 um; global-route probe 1320992 um),func,-166.0,-417.44,,3,,,
 powerdown-rebuild,powerdown_final,65b3fee,14,1,power-down simulation of 65b3fee placed again with the current flow: all five phases pass with the fixed bench; the old bench fails at the rail loss on scan_out[1:0] and with a swapped clamp on always-on flops,func,,,,,,,
 powerdown-current,powerdown_final,2fc07c4,14,1,power-down simulation of the current RTL and its placed netlist: the rail loss is clean and each restart leaves a free context's record unknown from W's unreset return word,func,,,,,,,
+function-return-reset,powerdown_final,f2430d4,14,2,sign-off function checks (11 bench runs pass; lines 99.7% and branches 99.6%; mutants 27 of 30 and 18 of 20 with the five survivors of function-enables),,,,,,,,
+powerdown-reset-rtl,powerdown_final,f2430d4,14,1,power-down simulation of the RTL with the return word reset: all five phases pass (1100 results in 188564 cycles),func,,,,,,,
+powerdown-reset-open-clamp,powerdown_final,f2430d4,14,1,power-down simulation of the RTL with POWERDOWN_FAULT=open_clamp: fails in phase 1 as it must (clamps still open 4 cycles after the rail failed),func,,,,,,,
+powerdown-reset-no-reload,powerdown_final,f2430d4,14,1,power-down simulation of the RTL with POWERDOWN_FAULT=no_reload: fails in phase 2 as it must (unknown from W's unwritten memories in cycle 61914),func,,,,,,,
