@@ -542,8 +542,12 @@ fail:
   the orderly power-down,
 - ``no_reload`` leaves out W's reload after each power-up.
 
-The open clamp shows only in the clamp check. After an orderly power-down no
-fetch of W is outstanding, so the unknown valid reaches no always-on flop.
+The clamp check catches the open clamp 4 cycles after the rail fails in the
+orderly power-down. On the netlists of 65b3fee nothing else showed it,
+because no fetch of W is outstanding after an orderly power-down. On RTL
+f2430d4 the unknown valid also made the record of a free context unknown
+about 1,200 cycles later (run powerdown-reset-open-clamp). That path has not
+been traced.
 
 Delays
 ~~~~~~
