@@ -103,3 +103,10 @@ function-return-reset,powerdown_final,f2430d4,14,2,sign-off function checks (11 
 powerdown-reset-rtl,powerdown_final,f2430d4,14,1,power-down simulation of the RTL with the return word reset: all five phases pass (1100 results in 188564 cycles),func,,,,,,,
 powerdown-reset-open-clamp,powerdown_final,f2430d4,14,1,power-down simulation of the RTL with POWERDOWN_FAULT=open_clamp: fails in phase 1 as it must (clamps still open 4 cycles after the rail failed),func,,,,,,,
 powerdown-reset-no-reload,powerdown_final,f2430d4,14,1,power-down simulation of the RTL with POWERDOWN_FAULT=no_reload: fails in phase 2 as it must (unknown from W's unwritten memories in cycle 61914),func,,,,,,,
+place-a,placement_density,f2430d4,14,4,detailed placement in timing-driven mode at density 0.62 (HPWL 1312843 um; route probe 1916343 um),func,-47.8,-335.7,,18464,,,
+place-b,placement_density,f2430d4,14,4,global placement in timing-driven mode with the global router judging congestion (floating-point exception in repair_design; no database),,,,,,,,
+place-c,placement_density,f2430d4,14,4,detailed placement without timing-driven mode at density 0.62 (HPWL 620265 um; route probe 895483 um),func,-57.9,-57.9,,0,,,
+place-next,placement_density,2327c74,14,4,detailed placement without timing-driven mode at density 0.62 (HPWL 972233 um; route probe 1335348 um),func,-54.6,-307.2,,31,,,
+place-d70b,placement_density,f2430d4,14,4,detailed placement without timing-driven mode at density 0.70 (HPWL 606631 um),func,-52.7,-1092.0,,,,,
+place-d70a,placement_density,2327c74,14,4,detailed placement without timing-driven mode at density 0.70 (HPWL 592698 um; route probe 860282 um),func,25.9,0.0,,0,,,
+hold-scan-margin,placement_density,1192817,14,2,hold repair alone on cts-tenth's tree with 10 ps on scan inputs and 20 ps elsewhere (2873 hold buffers against 5651 with 20 ps everywhere),func,,,,,,,
