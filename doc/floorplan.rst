@@ -477,6 +477,35 @@ negative skew on a hold path means a late capture clock.
      - 5,636
      - -75.7 ps
      - 0
+   * - cts-d70a (scan inputs at 10 ps)
+     - 1,392
+     - 2,355
+     - -71.8 ps
+     - not recorded
+
+Hold repair gives scan inputs a margin of 10 ps and every other endpoint 20 ps.
+A scan link joins neighbouring registers by a few microns of wire, so its data
+path carries none of the estimate error that the 20 ps covers. Under the OCV
+derates a link between registers of one leaf net has 10 to 20 ps of slack at
+FF, and with one margin of 20 ps 3,281 of cts-tenth's 5,636 hold buffers fed
+scan inputs.
+
+Placement
+---------
+
+Global placement aims at a density of 0.70 and follows wire and congestion
+only, with the global router judging congestion at the layer adjustment of the
+routing stage. The cells fill 52% of the free area. At a target of 0.62 the
+last spreading pushed logic out of the band below the macros into the channels
+and the column east of them, and placements of nearly equal netlists took from
+0.62 to 1.31 million um of wire (place-a to place-next in "Placement for wire
+and congestion"). At 0.70 two netlists placed with 0.59 and 0.61 million um.
+The channel between the fourth and fifth macro columns, where the scheduler's
+contexts meet both pipes, stays the busiest place in the route probe.
+
+Timing-driven placement is off. It weighted nets by a slack taken while the
+cells still overlapped, at -2.5 ns on unbuffered nets, and repair after
+placement met setup at SS without it (+25.9 ps, place-d70a).
 
 Repair before routing
 ---------------------
