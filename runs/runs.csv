@@ -110,3 +110,6 @@ place-next,placement_density,2327c74,14,4,detailed placement without timing-driv
 place-d70b,placement_density,f2430d4,14,4,detailed placement without timing-driven mode at density 0.70 (HPWL 606631 um),func,-52.7,-1092.0,,,,,
 place-d70a,placement_density,2327c74,14,4,detailed placement without timing-driven mode at density 0.70 (HPWL 592698 um; route probe 860282 um),func,25.9,0.0,,0,,,
 hold-scan-margin,placement_density,1192817,14,2,hold repair alone on cts-tenth's tree with 10 ps on scan inputs and 20 ps elsewhere (2873 hold buffers against 5651 with 20 ps everywhere),func,,,,,,,
+cts-d70a,layout_d70a,2327c74,14,8,tree stage of place-d70a with 10 ps of hold margin on scan inputs (1392 balancing and 2355 hold buffers),func,17.8,0.0,2.6,,,,
+grt-d70a,layout_d70a,2327c74,14,8,global-route stage of cts-d70a (991565 um; hold on the estimates -27.5 ps at SS and -19.4 ps at FF),func,22.1,0.0,-19.4,0,,,
+powerdown-cts-d70a,powerdown_final,2327c74,14,1,power-down simulation of cts-d70a's netlist at zero delay: all five phases pass with 1100 results after 3 rail drops,func,,,,,,,

@@ -1,0 +1,45 @@
+Layout of the current RTL (cts-d70a to route-d70a)
+===================================================
+
+This record takes place-d70a ("Placement for wire and congestion") through
+the tree, global and detailed routing. The build is of RTL 2327c74 at the
+flow of e963179, in one build folder: placement at 4 threads, the tree and
+global routing at 8 and detailed routing at 12.
+
+Tree
+----
+
+The tree stage took 13 minutes. Its balancing passes added 1,392 buffers
+(2,336 in cts-tenth), and the scan order left 2,778 clock changes along the
+chains against 3,876::
+
+    balance_skew: 630 buffers and 9 groups fed higher, towards 347.2 ps
+    balance_skew: 681 buffers and 4 groups fed higher, towards 347.2 ps
+    balance_skew: 81 buffers and 0 groups fed higher, towards 347.2 ps
+    scan_order: 9216 links moved, 2 link buffers removed, clock changes along the chains 9454 before and 2778 after
+
+Hold repair inserted 1,763 buffers with 20 ps of margin on every endpoint but
+the scan inputs, and 592 more for the scan inputs at 10 ps::
+
+    hold_buffers 2355
+    fast min paths 737 skew_mean_ps -71.8 skew_min_ps -236.2 skew_max_ps 0.0
+    slow setup_wns_ps 17.8 setup_tns_ps 0.0 hold_wns_ps 13.1 hold_tns_ps 0.0
+    fast setup_wns_ps 236.5 setup_tns_ps 0.0 hold_wns_ps 2.6 hold_tns_ps 0.0
+
+Global routing
+--------------
+
+The global-route stage took 8.6 minutes. The router cleared its overflow in
+the fourth of its extra iterations and used 991,565 um of wire, against
+1,603,003 um and 120 units of overflow left in grt-tenth::
+
+    Total          5083661       1412498           27.79%             0 /  0 /  0
+
+Design repair then inserted 196 buffers for 116 slew violations. On the
+estimates of these routes setup met at SS and hold missed by up to 27.5 ps at
+SS and 19.4 ps at FF on a few endpoints::
+
+    slow setup_wns_ps 22.1 setup_tns_ps 0.0 hold_wns_ps -27.5 hold_tns_ps -28.0
+    fast setup_wns_ps 241.5 setup_tns_ps 0.0 hold_wns_ps -19.4 hold_tns_ps -157.5
+
+The stage repairs no timing, so these go to the ECO on the extracted routes.
