@@ -427,9 +427,25 @@ with lines at 99.7% and branches at 99.6%, as before, and with 27 of 30
 mutants and 18 of 20 in control logic caught, the five survivors being those
 of function-enables. Those
 benches run in two states, so only the power-down simulation can show an
-unknown return word, and no mutant was drawn on the new reset. The placed and
-final netlists of this RTL have not been built, so ``make check-powerdown``
-has not run on them, nor has any run with SDF.
+unknown return word, and no mutant was drawn on the new reset.
+
+Tree netlist of RTL 2327c74
+---------------------------
+
+``make check-powerdown`` ran on the database of cts-d70a, the tree stage of
+RTL 2327c74 ("Layout of the current RTL"), at zero delay on one thread
+(powerdown-cts-d70a, 2,626 s). It passed all five phases with 6,280 cells of
+pipe W forced unknown at each drop::
+
+    rail of W off in cycle 60167 with the clamps closed: 9948 of 10164 always-on flop bits and 84 of 84 output bits known, 6280 signals of W forced unknown
+    phase 2, restart, ended in cycle 103792 with 560 results and 0 errors
+    rail of W off in cycle 103793 with the clamps open: 10076 of 10164 always-on flop bits and 84 of 84 output bits known, 6280 signals of W forced unknown
+    clamps closed 3 cycles after the rail failed
+    phase 4, core reset, ended in cycle 188564 with 1100 results and 0 errors
+    POWERDOWN PASS: 1100 results match in 188564 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
+
+The bad inputs were not run on this netlist, and its final netlist and SDF
+were not simulated.
 
 What failed or went unchecked
 -----------------------------
@@ -446,8 +462,8 @@ What failed or went unchecked
   than these runs had, and the routing and ECO stages of final-third were
   not repeated.
 - RTL 2fc07c4 fails at each restart, as described above. RTL f2430d4, with
-  the reset of the return word, passes on the RTL only. Its netlists have
-  not been simulated.
+  the reset of the return word, passes on the RTL, and RTL 2327c74 passes on
+  its tree stage's netlist. No final netlist of either has been simulated.
 - No run with SDF completed. The slow corner ran for 79 minutes without a
   visible phase end and was stopped, and the fast corner did not run. The
   verdict above is zero-delay only.
