@@ -43,3 +43,39 @@ SS and 19.4 ps at FF on a few endpoints::
     fast setup_wns_ps 241.5 setup_tns_ps 0.0 hold_wns_ps -19.4 hold_tns_ps -157.5
 
 The stage repairs no timing, so these go to the ECO on the extracted routes.
+
+Detailed routing
+----------------
+
+``make route`` at 12 threads took 1 hour 55 minutes and ended with no marker
+in its seventeenth pass, at 35.0 GB of peak memory. The first pass left 69,228
+markers, and the last hundreds stood at the foot of the channel between the
+fourth and fifth macro columns (x 100 to 140 um, y 40 to 60 um), on M2 among
+the scheduler's cells, which the route probe of place-d70a had shown as the
+busiest place::
+
+    [INFO DRT-0199]   Number of violations = 69228.
+    [INFO DRT-0199]   Number of violations = 24572.
+    [INFO DRT-0199]   Number of violations = 1211.
+    [INFO DRT-0199]   Number of violations = 164.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 839150 um.
+
+.. list-table:: Routed wire by layer (route-d70a)
+   :header-rows: 1
+
+   * - Layer
+     - Wire (um)
+   * - M2
+     - 141,384
+   * - M3
+     - 264,865
+   * - M4
+     - 223,963
+   * - M5
+     - 100,596
+   * - M6
+     - 104,468
+   * - M7
+     - 3,872
