@@ -79,3 +79,64 @@ busiest place::
      - 104,468
    * - M7
      - 3,872
+
+Final stage and sign-off without the ECO
+----------------------------------------
+
+The ECO did not give a database in time for this sign-off (see below), so the
+final stage filled and extracted route-d70a directly
+(``FINAL_INPUT=5_3_detail_route.odb``, final-d70a). Its extraction read setup
+-34.7 ps at SS and hold -21.9 ps at SS and -15.7 ps at FF with the flow SDC.
+
+``signoff run signoff/pcl_slice.toml -j 6 --record`` took 32 minutes::
+
+    SIGNOFF FAIL pcl_slice (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks check failed on its pending row alone, since nothing under it
+failed any more::
+
+    slew/func/TT pass 51.528 ps (at most 60), u_pipe_w.mem_select_address$_DFF_P_/CLK; 0 of 11325 pins over
+    port_skew/func/SS/clk pass 0.026522 ns (at most 0.04715), u_pipe_w.mem_key0[20]$_DFF_P_/CLK at 0.3505, mean 0.324; 0 of 288 port registers over
+    fail pending/*: nothing fails under the pending row pcl_slice:clocks: remove the row
+
+.. list-table:: signoff-d70a against signoff-fifth
+   :header-rows: 1
+
+   * - Check
+     - signoff-fifth (route-fifth, RTL 65b3fee)
+     - signoff-d70a (final-d70a, RTL 2327c74)
+   * - setup at SS, func
+     - -54.7 ps on 135 endpoints
+     - -34.7 ps on 368 endpoints
+   * - hold at FF
+     - -10.9 ps on 45 endpoints
+     - -15.9 ps on 13 endpoints
+   * - hold at SS
+     - met
+     - -22.0 ps on 4 endpoints
+   * - slew, pins over at SS / TT / FF
+     - 80 / 70 / 78
+     - 27 / 28 / 43
+   * - clock-pin slew at TT
+     - 62.4 ps, 2 pins over
+     - 51.5 ps, none over
+   * - port skew of ``clk`` at SS
+     - 50.4 ps against 47.15 ps
+     - 26.5 ps
+   * - IR drop, VDD / VDD_W / VSS
+     - 1.77% / 0.77% / 2.02% (ir-trial-c)
+     - 1.62% / 0.86% / 2.09% at 116.93 mW
+   * - routed wire
+     - 859,756 um
+     - 839,150 um
+
+The setup misses run from ``u_sched``'s live flags into ``u_pool``'s
+best-match registers, and the hold misses from ``scan_in[1]`` and
+``key_data`` into their first registers and from ``u_csr``'s load data into a
+macro. The ECO chose edits for all of them on these extracted routes (below).
+The slew misses are again at the scan-enable pins of ``u_pool``'s best-match
+gate copies, worst 0.375 ns at FF against 0.32 ns.
+
+The project's own checks on final-d70a: ``make check-vt`` passed at 2.1%
+SLVT, ``make check-domain`` and the floorplan check (85 items) passed, and
+the scan shift and power-down simulations were run as recorded below.
