@@ -55,11 +55,13 @@ repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_pass
 repair_timing -hold -hold_margin 5 -max_passes 400 -verbose
 repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_passes 200 -verbose
 
-# Cells that the repair left in place are locked, so that legalization moves only new and resized ones.
+# Cells that the repair left in place and size are locked, so that legalization moves only new and resized ones.
+# A resized cell keeps its place, and when it was locked as well, on route-d70a an upsized inverter in u_sched was
+# left overlapping its neighbour and the placement check failed.
 set locked {}
 dict for {name place} [inst_places] {
   set inst [$block findInst $name]
-  if {[dict exists $places_before $name] && [lrange [dict get $places_before $name] 1 end] eq [lrange $place 1 end]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
