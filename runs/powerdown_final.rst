@@ -444,8 +444,22 @@ pipe W forced unknown at each drop::
     phase 4, core reset, ended in cycle 188564 with 1100 results and 0 errors
     POWERDOWN PASS: 1100 results match in 188564 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
 
-The bad inputs were not run on this netlist, and its final netlist and SDF
-were not simulated.
+The bad inputs were not run on this netlist.
+
+Final netlist of RTL 2327c74
+----------------------------
+
+The same simulation ran on final-d70a, the filled and extracted database of
+route-d70a without the ECO (powerdown-final-d70a, 1,251 s on one thread, zero
+delay). It passed all five phases, the core reset with W up and the AXI4-Lite
+accesses in the first cycle after each reset among them::
+
+    powerdown_hooks: 6327 cells and 0 registers of pipe W, 10164 always-on flops or registers (10164 bits), 1 of 131 clamps with pipe W on pin B
+    rail of W off in cycle 103793 with the clamps open: 10076 of 10164 always-on flop bits and 84 of 84 output bits known, 6327 signals of W forced unknown
+    phase 3, rail loss, ended in cycle 146434 with 720 results and 0 errors
+    POWERDOWN PASS: 1100 results match in 188564 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
+
+final-d70a is not signed off, and the bad inputs and SDF were not run on it.
 
 What failed or went unchecked
 -----------------------------
@@ -463,7 +477,8 @@ What failed or went unchecked
   not repeated.
 - RTL 2fc07c4 fails at each restart, as described above. RTL f2430d4, with
   the reset of the return word, passes on the RTL, and RTL 2327c74 passes on
-  its tree stage's netlist. No final netlist of either has been simulated.
+  its tree stage's netlist and on the final netlist of final-d70a, at zero
+  delay.
 - No run with SDF completed. The slow corner ran for 79 minutes without a
   visible phase end and was stopped, and the fast corner did not run. The
   verdict above is zero-delay only.

@@ -116,3 +116,5 @@ powerdown-cts-d70a,powerdown_final,2327c74,14,1,power-down simulation of cts-d70
 route-d70a,layout_d70a,2327c74,14,12,detailed route of grt-d70a (839150 um; no marker after 17 passes; 1 h 55 min),,,,,,0,,
 final-d70a,layout_d70a,2327c74,14,6,final stage of route-d70a without the ECO (flow SDC on the extraction),func,-34.7,-3243.7,-15.7,,0,70123,
 signoff-d70a,layout_d70a,2327c74,14,6,full sign-off on final-d70a in every mode (failed: the left-over clocks row; open: slack electrical),func,-34.709,,-22.016,,0,,
+powerdown-final-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-d70a's netlist at zero delay: all five phases pass with 1100 results after 3 rail drops,func,,,,,,,
+checks-final-d70a,layout_d70a,2327c74,14,2,project checks on final-d70a: scan shift through 8 chains pass; four-state pass; SLVT 2.1%; PD_W pass; floorplan 85 of 85,func,,,,,,,
