@@ -139,4 +139,48 @@ gate copies, worst 0.375 ns at FF against 0.32 ns.
 
 The project's own checks on final-d70a: ``make check-vt`` passed at 2.1%
 SLVT, ``make check-domain`` and the floorplan check (85 items) passed, and
-the scan shift and power-down simulations were run as recorded below.
+the scan shift simulation shifted all 8 chains (``SCAN SHIFT PASS``, 4,106
+cycles), the four-state run passed (``XPROP PASS``, 400 results), and the
+power-down simulation passed all five phases (recorded in "Power-down
+simulation on the final netlist of final-third").
+
+ECO
+---
+
+The ECO stage chose its edits on the extraction of route-d70a::
+
+    eco: 73 nets, 73 cells, 172 changed cells and 573 pins chosen
+    slow setup_wns_ps 5.0 setup_tns_ps 0.0 hold_wns_ps 6.4 hold_tns_ps 0.0
+    fast setup_wns_ps 242.0 setup_tns_ps 0.0 hold_wns_ps 5.0 hold_tns_ps 0.0
+
+Its first run stopped in legalization::
+
+    wire2910 (BUFx12f_ASAP7_75t_SL) overlaps u_sched._20814_ (INVx2_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The stage locks every cell that its repair left in place, so that
+legalization moves only new and resized cells. It compared places without the
+master, so a cell that ``repair_design`` had upsized in place was locked over
+its neighbour. It now locks a cell only when its place and its master are
+unchanged. The second run chose the same edits and legalized them. Its
+detailed route was killed for memory at 32.5 GB while the sign-off run of
+final-d70a used the rest of the machine. The third run needed two retries for
+pins without access points on untouched flops (``DRT-1231`` on
+``u_pool.g_context[5].packet1[71]/D`` and ``u_pool.g_context[6].packet0[53]/SE``),
+as the stage provides, and its router's first pass left 3,103 markers. It had
+not ended when this record was written, so the ECO's routed database, its
+wire check on untouched nets and its timing are not known.
+
+Not done
+--------
+
+- No sign-off run was made on an ECO database of this layout, so the slack
+  and electrical figures above are those without the ECO.
+- The tree and routing stages were run once. Whether a second build at the
+  same thread counts gives the same databases was not checked, and
+  ``make signoff`` runs every stage at one thread count, so it would route
+  this layout at 8 threads, not 12.
+- The RC correlation of the estimates against this extraction was not
+  repeated. Setup read +22.1 ps on the global-route estimates and -34.7 ps on
+  the extraction.
+- The hand-off views were not rebuilt from this layout.
