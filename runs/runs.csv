@@ -118,3 +118,4 @@ final-d70a,layout_d70a,2327c74,14,6,final stage of route-d70a without the ECO (f
 signoff-d70a,layout_d70a,2327c74,14,6,full sign-off on final-d70a in every mode (failed: the left-over clocks row; open: slack electrical),func,-34.709,,-22.016,,0,,
 powerdown-final-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-d70a's netlist at zero delay: all five phases pass with 1100 results after 3 rail drops,func,,,,,,,
 checks-final-d70a,layout_d70a,2327c74,14,2,project checks on final-d70a: scan shift through 8 chains pass; four-state pass; SLVT 2.1%; PD_W pass; floorplan 85 of 85,func,,,,,,,
+eco-d70a,layout_d70a,2327c74,14,6,ECO on route-d70a (73 new cells; 170 SLVT swaps; first run stopped on a locked resized cell; second killed for memory; third not ended at the stop: 3103 and 717 markers after passes 0 and 1),func,5.0,0.0,5.0,,,,
