@@ -412,3 +412,95 @@ Not checked
   rules.
 - Slew and capacitance limits were not compared, and the 20 ps slew margin
   of global-route repair was set on the kit's values.
+
+Second layout: route-d70a (rc-correlation-d70a)
+-----------------------------------------------
+
+We ran the same script, unchanged, on the layout of RTL 2327c74 (grt-d70a
+and the extraction of route-d70a made by its ECO stage). This layout was
+built with the corrected values above, so the run shows how the scales
+derived on route-fifth carry to a second layout. Nothing was tuned on it.
+
+The estimate still reads setup too well, and by more than before. At the
+300 worst SS setup endpoints the global-route estimate passes each one that
+extraction fails, 48.9 ps better on average::
+
+    rc_correlation: extracted setup WNS -34.7 ps at SS, hold WNS -16.8 ps at FF
+    rc_correlation: placement setup WNS 18.1 ps at SS, hold WNS -1.5 ps at FF
+    rc_correlation: global_route setup WNS 22.1 ps at SS, hold WNS -21.2 ps at FF
+
+.. list-table:: Slack error at the 300 worst endpoints, corrected values (estimate minus extraction, ps)
+   :header-rows: 1
+
+   * - Estimate and check
+     - route-fifth, mean
+     - route-d70a, mean
+     - route-d70a, range
+   * - placement, SS setup
+     - +1.5
+     - +38.2
+     - +24.2 to +69.5
+   * - placement, FF hold
+     - +17.8
+     - +6.9
+     - -1.0 to +56.1
+   * - global route, SS setup
+     - +2.6
+     - +48.9
+     - +29.8 to +68.9
+   * - global route, FF hold
+     - -4.3
+     - +0.6
+     - -13.3 to +15.5
+
+Summed over all signal nets the global-route estimate matches extraction
+(C 1.000, R 1.042). The error sits in the nets of middle fanout, which are
+the buffered nets that carry the critical paths.
+
+.. list-table:: Global-route estimate over extraction, signal nets of route-d70a
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Mean C (fF)
+     - C
+     - R
+   * - fanout 1
+     - 38,983
+     - 0.78
+     - 1.120
+     - 1.246
+   * - fanout 4 to 7
+     - 8,956
+     - 4.77
+     - 0.917
+     - 0.959
+   * - fanout 8 to 15
+     - 3,881
+     - 8.52
+     - 0.919
+     - 0.940
+   * - on the setup paths
+     - 1,232
+     - 3.78
+     - 0.915
+     - 0.964
+
+We timed the worst endpoint, ``u_pool.best[402]``, with full clock paths
+in one session on the extraction and then on the global-route estimate.
+The launch and capture clocks both arrive about 33 ps later with the
+estimate, so the clock error cancels. The data path from
+``u_sched.live[2]`` takes 887.4 ps on the extraction and 832.6 ps on the
+estimate. Of its 21 stages, most lose 1 to 11 ps, the most on the buffer
+chain of fanout 8 to 14 through ``u_pool``'s best-match select, whose loads read
+about 10% more capacitance in extraction (21.0 fF against 19.2 fF at
+``wire2662``). The second endpoint, ``u_sched.ready[12]`` from
+``u_pwr_ctrl.w_loss``, shows the same split (data path 882.9 ps against
+813.2 ps).
+
+A scale by layer cannot fix this, since fanout-1 nets on the same layers
+read 12% heavy. We have not changed the flow for it. The fix that the data
+supports is a setup margin in the repair at global route equal to the
+measured error, about 50 ps, so that repair before routing works on the
+paths that extraction fails. It has not run, and the ECO stage, which
+repairs on the extraction itself, is what closes these paths on route-d70a.
