@@ -186,6 +186,14 @@ module powerdown_tb;
     if (rail_held)
       rail_count = 0;
 
+  // PROGRESS
+  // A run with delays takes hours, and its log shows how far it got.
+  always @(posedge clk)
+    if (timed && cycle % 2000 == 0) begin
+      $display("cycle %0d, %0d results", cycle, results_taken);
+      $fflush();
+    end
+
   // ACCESSES AS A RESET ENDS
   // These start at the aclk point at which the caller released the reset, so
   // the first rising edge of aclk after the release sees them.
