@@ -171,8 +171,29 @@ corner was run with ``POWERDOWN_STRETCHED_CLOCK=1``, which makes both clock
 periods ten times longer, and with ``+last_phase=1`` to keep the run short. We
 stopped it after 79 minutes of CPU time. Its log showed no phase end, and
 the bench did not flush its output then, so we do not know how far it got.
-The zero-delay run reaches the end of phase 1 in about 13 minutes. No run
-with delays has completed, and the fast corner has not run.
+The zero-delay run reaches the end of phase 1 in about 13 minutes.
+
+The bench now prints its cycle and result count every 2,000 cycles when it
+runs with SDF. Run powerdown-sdf-fast-d70a took the fast corner's SDF of
+final-d70a with its maximum delays, at the normal clock, and
+``+last_phase=1``::
+
+    make powerdown-sdf POWERDOWN_CORNER=fast
+    make check-powerdown POWERDOWN_SDF=<checks>/pcl_slice_fast.sdf POWERDOWN_SDF_DELAYS=max POWERDOWN_PLUSARGS=+last_phase=1
+
+It ran for 82 minutes and passed phases 0 and 1, the load and the orderly
+power-down, with the outputs settled before the bench samples them::
+
+    powerdown_sdf: 69989 cells, 165912 paths (412318 conditional delays merged), 205575 wire delays, 286 wire delays at the ports left out, 111394 names made plain
+    rail of W off in cycle 60167 with the clamps closed: 9948 of 10164 always-on flop bits and 84 of 84 output bits known, 6327 signals of W forced unknown
+    phase 1, orderly power-down, ended in cycle 61798 with 400 results and 0 errors
+    outputs settled at most 320.0 ps after the rising edge of clk, in cycle 59777
+    POWERDOWN STOPPED: no error in phases 0 to 1, the run was cut short by +last_phase
+
+The script counts a run cut short as a failure, as it should. At this rate
+the five phases would take about four hours and exceed the script's
+three-hour limit, so the rail loss, the core reset and the accesses after
+each reset have not run with delays. The slow corner has not run again.
 
 Before and after
 ----------------
@@ -479,9 +500,10 @@ What failed or went unchecked
   the reset of the return word, passes on the RTL, and RTL 2327c74 passes on
   its tree stage's netlist and on the final netlist of final-d70a, at zero
   delay.
-- No run with SDF completed. The slow corner ran for 79 minutes without a
-  visible phase end and was stopped, and the fast corner did not run. The
-  verdict above is zero-delay only.
+- With SDF only phases 0 and 1 have run, at the fast corner on the
+  netlist of final-d70a (powerdown-sdf-fast-d70a). The slow corner ran for
+  79 minutes without a visible phase end and was stopped. Phases 2 to 4
+  are zero-delay only.
 - With SDF, timing checks are left out, as are 287 wire delays at the
   block's ports and 34 into the macros. The conditional delays of each pin
   pair are merged into one.
