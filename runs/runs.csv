@@ -110,3 +110,12 @@ place-next,placement_density,2327c74,14,4,detailed placement without timing-driv
 place-d70b,placement_density,f2430d4,14,4,detailed placement without timing-driven mode at density 0.70 (HPWL 606631 um),func,-52.7,-1092.0,,,,,
 place-d70a,placement_density,2327c74,14,4,detailed placement without timing-driven mode at density 0.70 (HPWL 592698 um; route probe 860282 um),func,25.9,0.0,,0,,,
 hold-scan-margin,placement_density,1192817,14,2,hold repair alone on cts-tenth's tree with 10 ps on scan inputs and 20 ps elsewhere (2873 hold buffers against 5651 with 20 ps everywhere),func,,,,,,,
+cts-d70a,layout_d70a,2327c74,14,8,tree stage of place-d70a with 10 ps of hold margin on scan inputs (1392 balancing and 2355 hold buffers),func,17.8,0.0,2.6,,,,
+grt-d70a,layout_d70a,2327c74,14,8,global-route stage of cts-d70a (991565 um; hold on the estimates -27.5 ps at SS and -19.4 ps at FF),func,22.1,0.0,-19.4,0,,,
+powerdown-cts-d70a,powerdown_final,2327c74,14,1,power-down simulation of cts-d70a's netlist at zero delay: all five phases pass with 1100 results after 3 rail drops,func,,,,,,,
+route-d70a,layout_d70a,2327c74,14,12,detailed route of grt-d70a (839150 um; no marker after 17 passes; 1 h 55 min),,,,,,0,,
+final-d70a,layout_d70a,2327c74,14,6,final stage of route-d70a without the ECO (flow SDC on the extraction),func,-34.7,-3243.7,-15.7,,0,70123,
+signoff-d70a,layout_d70a,2327c74,14,6,full sign-off on final-d70a in every mode (failed: the left-over clocks row; open: slack electrical),func,-34.709,,-22.016,,0,,
+powerdown-final-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-d70a's netlist at zero delay: all five phases pass with 1100 results after 3 rail drops,func,,,,,,,
+checks-final-d70a,layout_d70a,2327c74,14,2,project checks on final-d70a: scan shift through 8 chains pass; four-state pass; SLVT 2.1%; PD_W pass; floorplan 85 of 85,func,,,,,,,
+eco-d70a,layout_d70a,2327c74,14,6,ECO on route-d70a (73 new cells; 170 SLVT swaps; first run stopped on a locked resized cell; second killed for memory; third not ended at the stop: 3103 and 717 markers after passes 0 and 1),func,5.0,0.0,5.0,,,,
