@@ -311,3 +311,18 @@ What failed or was not checked
 - The GDS, the netlist, the SPEF and the UPF are copies. They were not
   checked again here, beyond what signoff-fourth and ``make final-checks`` did
   on final-third. The netlist with supply pins was not checked at all.
+
+Views of final-eco-d70a (handoff-eco-d70a)
+------------------------------------------
+
+We built the views again from final-eco-d70a, the ECO database of the
+current RTL, with the same scripts::
+
+    make -k handoff NUM_CORES=2 HANDOFF_FROM=<ECO build folder>/pcl_slice HANDOFF_DIR=<own folder>
+
+Every step passed, in about 12 minutes. The LEF check passed 8 of 8, with the
+12 M7 bands free of obstructions. In the six timing views, all 60 setup and
+input hold figures agree with flat timing within 0.30 ps. The 24 output hold
+figures read 5.6 to 26.4 ps later in the view, as described above, and are
+not judged. final-eco-d70a is not signed off, since electrical is open
+(signoff-eco-d70a), so these views are not a release.

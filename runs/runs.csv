@@ -119,3 +119,9 @@ signoff-d70a,layout_d70a,2327c74,14,6,full sign-off on final-d70a in every mode 
 powerdown-final-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-d70a's netlist at zero delay: all five phases pass with 1100 results after 3 rail drops,func,,,,,,,
 checks-final-d70a,layout_d70a,2327c74,14,2,project checks on final-d70a: scan shift through 8 chains pass; four-state pass; SLVT 2.1%; PD_W pass; floorplan 85 of 85,func,,,,,,,
 eco-d70a,layout_d70a,2327c74,14,6,ECO on route-d70a (73 new cells; 170 SLVT swaps; first run stopped on a locked resized cell; second killed for memory; third not ended at the stop: 3103 and 717 markers after passes 0 and 1),func,5.0,0.0,5.0,,,,
+eco-d70a-route,layout_d70a,2327c74,14,8,ECO applying session on route-d70a: routed with 0 markers after 13 passes; the fourth run stopped on its check of 938 rerouted untouched nets; the fifth wrote 5_4_eco.odb (938 untouched nets changed by 22.5 um; 69749 kept),func,,,,,0,70196,
+final-eco-d70a,layout_d70a,2327c74,14,8,final stage on the ECO database: fill; extraction; netlist; GDS,func,3.7,0.0,6.2,,,70196,
+signoff-eco-d70a,layout_d70a,2327c74,14,6,full sign-off on final-eco-d70a in every mode: SIGNOFF OPEN with 27 passed (slack passes); open: electrical (29/30/32 pins over the slew limit at SS/TT/FF; worst 0.509 ns),func,3.679,,4.575,,0,,
+rc-correlation-d70a,rc_correlation,2327c74,14,2,estimates of grt-d70a against route-d70a's extraction: global-route setup 48.9 ps optimistic on average at the 300 worst endpoints,func,,,,,,,
+powerdown-sdf-fast-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-d70a's netlist with the fast corner's SDF (maximum delays) cut at phase 1: phases 0 and 1 pass in 82 minutes,func,,,,,,,
+handoff-eco-d70a,handoff_views,2327c74,14,2,hand-off views from final-eco-d70a: LEF check 8 of 8; setup and input hold of the six timing views within 0.3 ps of flat timing,func,,,,,,,
