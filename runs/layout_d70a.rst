@@ -238,13 +238,15 @@ run a further ECO round on it.
 Not done
 --------
 
-- No sign-off run was made on an ECO database of this layout, so the slack
-  and electrical figures above are those without the ECO.
-- The tree and routing stages were run once. Whether a second build at the
-  same thread counts gives the same databases was not checked, and
-  ``make signoff`` runs every stage at one thread count, so it would route
-  this layout at 8 threads, not 12.
-- The RC correlation of the estimates against this extraction was not
-  repeated. Setup read +22.1 ps on the global-route estimates and -34.7 ps on
-  the extraction.
-- The hand-off views were not rebuilt from this layout.
+- Electrical is open on final-eco-d70a, and no further ECO round has run on
+  the new slew misses. The fix that the paths point to is to buffer the
+  scan-enable nets of the gate copies after the tree stage, with a limit on
+  the length of each new net, before detailed routing.
+- The tree and routing stages were run once, at the thread counts given
+  above. Whether a second build at the same counts gives the same databases
+  was not checked, and ``make signoff`` runs every stage at one thread count.
+- The ECO stage's new stop on unrouted nets has not been seen to fail on a
+  bad input.
+- The power-down simulation has not run on the netlist of final-eco-d70a to
+  its end. A run with the fast corner's SDF, cut at phase 1, was started and
+  had not ended when this record was written.
