@@ -30,7 +30,7 @@ LIB_FILES = $(SLOW_LIBS)
 
 export RESULTS_DIR REPORTS_DIR LOG_DIR RTL_FILES PCL_BUILD_DIR LIB_FILES
 
-.PHONY: all signoff pictures route-probe synth floorplan pdn place sta cts global-route route eco final gds final-sta ci-flow clean FORCE
+.PHONY: all signoff pictures route-probe synth floorplan pdn place sta cts global-route route eco eco-slew final gds final-sta ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: sta
@@ -44,6 +44,7 @@ cts: $(RESULTS_DIR)/5_1_cts.odb
 global-route: $(RESULTS_DIR)/5_2_global_route.odb
 route: $(RESULTS_DIR)/5_3_detail_route.odb
 eco: $(RESULTS_DIR)/5_4_eco.odb
+eco-slew: $(RESULTS_DIR)/5_5_eco_slew.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 final-sta: $(REPORTS_DIR)/final_sta.ok
@@ -103,7 +104,12 @@ $(STAMP_DIR)/detail_route: $(RESULTS_DIR)/5_2_global_route.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/detail_route.tcl
 
 $(STAMP_DIR)/eco: $(RESULTS_DIR)/5_3_detail_route.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)"
+	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/eco_edits.tcl flow/eco.tcl flow/eco_apply.tcl $(CONSTRAINTS) \
+	  "FLOW_SDC=$(FLOW_SDC)"
+
+$(STAMP_DIR)/eco_slew: $(RESULTS_DIR)/5_4_eco.odb FORCE
+	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/eco_edits.tcl flow/eco_slew.tcl flow/eco_apply.tcl $(CONSTRAINTS) \
+	  "FLOW_SDC=$(FLOW_SDC)" "ECO_SLEW=$(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SLEW_FANOUT) $(ECO_SLEW_SPAN_UM) $(ECO_SLEW_BUFFER)"
 
 $(STAMP_DIR)/final: $(RESULTS_DIR)/$(FINAL_INPUT) FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/final.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)" "FINAL_INPUT=$(FINAL_INPUT)"
@@ -157,14 +163,22 @@ $(RESULTS_DIR)/5_3_detail_route.odb: $(STAMP_DIR)/detail_route
 
 # The router of the applying session can stop on pins of untouched cells that lack an access point (DRT-1231). Those
 # pins are collected from its log, and the session runs again with their nets rerouted too, at most three times.
+define apply_eco
+	rm -f $(RESULTS_DIR)/$(1)_access.txt
+	for attempt in 1 2 3; do \
+	  ECO_INPUT=$(2) ECO_NAME=$(1) $(OPENROAD) -log $(LOG_DIR)/$(1)_apply.log flow/eco_apply.tcl && exit 0; \
+	  grep -o 'DRT-1231\] Pin [^ ]*' $(LOG_DIR)/$(1)_apply.log | sed 's/^DRT-1231\] Pin //' >> $(RESULTS_DIR)/$(1)_access.txt || exit 1; \
+	  sort -u -o $(RESULTS_DIR)/$(1)_access.txt $(RESULTS_DIR)/$(1)_access.txt; \
+	done; exit 1
+endef
+
 $(RESULTS_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco
 	$(OPENROAD) -log $(LOG_DIR)/5_4_eco.log flow/eco.tcl
-	rm -f $(RESULTS_DIR)/5_4_eco_access.txt
-	for attempt in 1 2 3; do \
-	  $(OPENROAD) -log $(LOG_DIR)/5_4_eco_apply.log flow/eco_apply.tcl && exit 0; \
-	  grep -o 'DRT-1231\] Pin [^ ]*' $(LOG_DIR)/5_4_eco_apply.log | sed 's/^DRT-1231\] Pin //' >> $(RESULTS_DIR)/5_4_eco_access.txt || exit 1; \
-	  sort -u -o $(RESULTS_DIR)/5_4_eco_access.txt $(RESULTS_DIR)/5_4_eco_access.txt; \
-	done; exit 1
+	$(call apply_eco,5_4_eco,5_3_detail_route.odb)
+
+$(RESULTS_DIR)/5_5_eco_slew.odb: $(STAMP_DIR)/eco_slew
+	$(OPENROAD) -log $(LOG_DIR)/5_5_eco_slew.log flow/eco_slew.tcl
+	$(call apply_eco,5_5_eco_slew,5_4_eco.odb)
 
 # FILL, NETLIST, PARASITICS AND STREAM
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final

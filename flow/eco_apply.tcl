@@ -1,5 +1,6 @@
 source flow/names.tcl
-read_db $::env(RESULTS_DIR)/5_3_detail_route.odb
+set stage $::env(ECO_NAME)
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
 puts "eco_apply: [rename_cells_off_nets] cells renamed off the names of nets"
@@ -30,7 +31,7 @@ proc wire_lengths {} {
 set wires_before [wire_lengths]
 
 # The edits file keeps escaped brackets, which a Tcl list read strips, so its lines are split on spaces.
-set file [open $::env(RESULTS_DIR)/5_4_eco_edits.txt]
+set file [open $::env(RESULTS_DIR)/${stage}_edits.txt]
 set edits [lmap line [split [string trim [read $file]] \n] {split $line " "}]
 close $file
 
@@ -169,9 +170,9 @@ foreach name [dict keys $touched] {
 puts "eco_apply: $swapped twin swaps, [llength $changes] cells changed, wires of $rerouted of [dict size $touched] touched nets removed"
 
 # The router can stop on pins of untouched cells that have no access point (DRT-1231), even after pin_access for the
-# whole block. The Makefile then lists those pins in 5_4_eco_access.txt and runs this stage again, and their nets lose
-# their wires as well.
-set access_file $::env(RESULTS_DIR)/5_4_eco_access.txt
+# whole block. The Makefile then lists those pins in the stage's access file and runs this stage again, and their
+# nets lose their wires as well.
+set access_file $::env(RESULTS_DIR)/${stage}_access.txt
 if {[file exists $access_file]} {
   set file [open $access_file]
   set pins [split [string trim [read $file]] \n]
@@ -192,7 +193,7 @@ if {[file exists $access_file]} {
   }
   puts "eco_apply: [llength $pins] pins without access, [dict size $touched] nets now touched"
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
 
 # The incremental global route also moves the guides of some untouched nets, and the router then stopped on their pins
 # (DRT-1231), so those nets are routed again too.
@@ -208,7 +209,7 @@ dict for {name mark} [guide_marks] {
   }
 }
 puts "eco_apply: $moved untouched nets got new guides, [dict size $touched] nets now touched"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 24 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 24 -verbose 1
 
 # UNTOUCHED WIRES
 # The router repairs its markers around the new and resized cells by rerouting parts of neighbouring nets too, so
@@ -237,7 +238,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-set report [open $::env(REPORTS_DIR)/5_4_eco_wires.rpt w]
+set report [open $::env(REPORTS_DIR)/${stage}_wires.rpt w]
 puts $report "touched_nets_routed [dict size $touched]"
 puts $report "untouched_nets_same_length $kept"
 puts $report "untouched_nets_changed $changed"
@@ -248,4 +249,4 @@ puts "eco_apply: $kept untouched nets kept their wire length, $changed changed b
 if {$unrouted} {
   error "eco_apply: $unrouted nets are unrouted"
 }
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$stage.odb
