@@ -15,6 +15,7 @@ PDN_TCL ?= flow/pdn.tcl
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+openroad_at = NUM_CORES=$(1) openroad -no_init -no_splash -exit -threads $(1)
 OPENDB_PYTHON = openroad -python -no_splash -exit
 STAMP = flow/stamp.sh
 
@@ -140,49 +141,49 @@ $(RESULTS_DIR)/4_1_scan_replace.odb: $(STAMP_DIR)/scan_replace
 	$(OPENDB_PYTHON) flow/scan_replace.py 2>&1 | tee $(LOG_DIR)/4_1_scan_replace.log
 
 $(RESULTS_DIR)/4_2_place_global.odb: $(STAMP_DIR)/global_place
-	$(OPENROAD) -log $(LOG_DIR)/4_2_place_global.log flow/global_place.tcl
+	$(call openroad_at,$(PLACE_THREADS)) -log $(LOG_DIR)/4_2_place_global.log flow/global_place.tcl
 
 $(RESULTS_DIR)/4_3_scan_stitch.odb: $(STAMP_DIR)/scan_stitch
 	$(OPENDB_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOG_DIR)/4_3_scan_stitch.log
 
 $(RESULTS_DIR)/4_4_place_repair.odb: $(STAMP_DIR)/repair
-	$(OPENROAD) -log $(LOG_DIR)/4_4_place_repair.log flow/repair.tcl
+	$(call openroad_at,$(PLACE_THREADS)) -log $(LOG_DIR)/4_4_place_repair.log flow/repair.tcl
 
 $(RESULTS_DIR)/4_5_place_detail.odb: $(STAMP_DIR)/detail_place
-	$(OPENROAD) -log $(LOG_DIR)/4_5_place_detail.log flow/detail_place.tcl
+	$(call openroad_at,$(PLACE_THREADS)) -log $(LOG_DIR)/4_5_place_detail.log flow/detail_place.tcl
 
 # CLOCK TREE AND ROUTING
 $(RESULTS_DIR)/5_1_cts.odb: $(STAMP_DIR)/cts
-	$(OPENROAD) -log $(LOG_DIR)/5_1_cts.log flow/cts.tcl
+	$(call openroad_at,$(TREE_THREADS)) -log $(LOG_DIR)/5_1_cts.log flow/cts.tcl
 
 $(RESULTS_DIR)/5_2_global_route.odb: $(STAMP_DIR)/global_route
-	$(OPENROAD) -log $(LOG_DIR)/5_2_global_route.log flow/global_route.tcl
+	$(call openroad_at,$(GLOBAL_ROUTE_THREADS)) -log $(LOG_DIR)/5_2_global_route.log flow/global_route.tcl
 
 $(RESULTS_DIR)/5_3_detail_route.odb: $(STAMP_DIR)/detail_route
-	$(OPENROAD) -log $(LOG_DIR)/5_3_detail_route.log flow/detail_route.tcl
+	$(call openroad_at,$(ROUTE_THREADS)) -log $(LOG_DIR)/5_3_detail_route.log flow/detail_route.tcl
 
 # The router of the applying session can stop on pins of untouched cells that lack an access point (DRT-1231). Those
 # pins are collected from its log, and the session runs again with their nets rerouted too, at most three times.
 define apply_eco
 	rm -f $(RESULTS_DIR)/$(1)_access.txt
 	for attempt in 1 2 3; do \
-	  ECO_INPUT=$(2) ECO_NAME=$(1) $(OPENROAD) -log $(LOG_DIR)/$(1)_apply.log flow/eco_apply.tcl && exit 0; \
+	  ECO_INPUT=$(2) ECO_NAME=$(1) $(call openroad_at,$(ECO_THREADS)) -log $(LOG_DIR)/$(1)_apply.log flow/eco_apply.tcl && exit 0; \
 	  grep -o 'DRT-1231\] Pin [^ ]*' $(LOG_DIR)/$(1)_apply.log | sed 's/^DRT-1231\] Pin //' >> $(RESULTS_DIR)/$(1)_access.txt || exit 1; \
 	  sort -u -o $(RESULTS_DIR)/$(1)_access.txt $(RESULTS_DIR)/$(1)_access.txt; \
 	done; exit 1
 endef
 
 $(RESULTS_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco
-	$(OPENROAD) -log $(LOG_DIR)/5_4_eco.log flow/eco.tcl
+	$(call openroad_at,$(ECO_CHOOSE_THREADS)) -log $(LOG_DIR)/5_4_eco.log flow/eco.tcl
 	$(call apply_eco,5_4_eco,5_3_detail_route.odb)
 
 $(RESULTS_DIR)/5_5_eco_slew.odb: $(STAMP_DIR)/eco_slew
-	$(OPENROAD) -log $(LOG_DIR)/5_5_eco_slew.log flow/eco_slew.tcl
+	$(call openroad_at,$(ECO_THREADS)) -log $(LOG_DIR)/5_5_eco_slew.log flow/eco_slew.tcl
 	$(call apply_eco,5_5_eco_slew,5_4_eco.odb)
 
 # FILL, NETLIST, PARASITICS AND STREAM
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final
-	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/final.tcl
+	$(call openroad_at,$(FINAL_THREADS)) -log $(LOG_DIR)/6_final.log flow/final.tcl
 
 $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds
 	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOG_DIR)/6_gds.log

@@ -38,6 +38,17 @@ TIEHI_CELL = TIEHIx1_ASAP7_75t_L H
 TIELO_CELL = TIELOx1_ASAP7_75t_L L
 BUFFER_CELL = BUFx2_ASAP7_75t_L A Y
 
+# THREADS
+# A stage repeats exactly only at a fixed thread count, so the stages from placement on run at the counts that built
+# route-d70a and its two ECO rounds, whatever NUM_CORES is. Detailed routing at 12 threads needs about 35 GB.
+PLACE_THREADS = 4
+TREE_THREADS = 8
+GLOBAL_ROUTE_THREADS = 8
+ROUTE_THREADS = 12
+ECO_CHOOSE_THREADS = 6
+ECO_THREADS = 8
+FINAL_THREADS = 8
+
 # SCAN
 SCAN_FLOP_PATTERN = DFFHQN*
 SCAN_CHAINS = 8
