@@ -131,6 +131,27 @@ those netlists were not run.
      - not run
      - 0 of 244,173
 
+Clock tree and global route
+---------------------------
+
+For the layout of RTL 2327c74 we copied the build folder of place-d70a up to
+detailed placement, with its stamps, and ran ``make NUM_CORES=8
+global-route`` there again (cts-repeat-d70a and grt-repeat-d70a). The stamps
+kept every earlier stage, so only the tree and global-route stages ran.
+cts-d70a and grt-d70a had run at 8 threads as well. The comparison script
+wrote DEF from both folders::
+
+    PASS 4_5_place_detail.odb: 247935 DEF lines identical
+    PASS 5_1_cts_tree.odb: 264340 DEF lines identical
+    PASS 5_1_cts.odb: 264192 DEF lines identical
+    PASS 5_1_scan_chains.json: 13 lines identical
+    PASS 5_2_global_route.odb: 264588 DEF lines identical
+    compare_builds: 5 of 5 stages identical
+
+The tree, its balancing and hold buffers, the scan reorder after the tree and
+the repair at global route therefore repeat at 8 threads. DEF holds no
+routing guides, so the guides of the two global routes were not compared.
+
 Other thread counts
 -------------------
 
@@ -144,8 +165,8 @@ counts were not tried.
 Not compared
 ------------
 
-- The clock tree, global and detailed routing, the ECO and the final stage
-  were not rerun, so their repeatability is not shown.
+- Detailed routing, the two ECO rounds and the final stage were not rerun,
+  so their repeatability is not shown.
 - The placement reports of ``make sta`` were not compared.
 - Builds on another machine were not compared. A CI run once reached a
   different global placement at the same thread count
