@@ -235,18 +235,90 @@ the scan-enable pins of ``u_sched``'s context gate copies and of
 the net on estimates of the new wires, which the routes exceed. We have not
 run a further ECO round on it.
 
+ECO slew round
+--------------
+
+The slew misses of signoff-eco-d70a sat on two nets that the first round's
+design repair had built, ``net13488`` (39 pins, driven by ``wire13495``) and
+``net13485`` (54 pins, driven by ``wire13492``). Both carry the scan-enable of
+clock-gate copies spread over 70 um or more. The repair judged them by the
+placement estimate, which passed them, and the routes gave 0.50 ns.
+
+A second ECO round, ``make eco-slew`` (``flow/eco_slew.tcl``), now runs on
+``5_4_eco.odb``. It extracts the routed database, reads the slew of every pin
+against the cells' 320 ps limit less 3%, and splits the loads of each net that
+breaks it. The loads are halved across the longer side of their box until each
+group holds at most 12 pins within 40 um of half perimeter, each group gets a
+``BUFx6f`` at its centre, and the buffers are grouped the same way in the next
+level. The applying session of the first round, now shared by both, makes the
+edits on the routed database. On final-eco-d70a (eco-slew-d70a)::
+
+    eco_slew: 2 nets over 310.4 ps
+    eco_slew: net13488 buffered in 3 levels, 2 loads left at its driver
+    eco_slew: net13485 buffered in 2 levels, 2 loads left at its driver
+    eco_slew: 22 buffers inserted, 0 nets left as they were
+    eco_apply: 70586 untouched nets kept their wire length, 279 changed by 6.3 um in all, 24 touched nets routed again
+
+The router reached no marker, and the stage took 35 minutes at 8 threads. A
+trial of the choosing session with a 10% margin also split a data net of
+``u_sched`` at 288.7 ps, which lies on paths with 3.7 ps of setup left, so
+the margin stays small and only scan-enable nets were split.
+
+The final stage on ``5_5_eco_slew.odb`` (final-slew-d70a) read setup +4.0 ps
+and hold +6.0 ps at SS and hold +4.6 ps at FF. A full ``signoff run`` on it
+(signoff-slew-d70a) passed electrical in every mode and corner, and failed
+only because the row that listed electrical as pending no longer had a miss
+under it::
+
+    FAIL  electrical   19 of 20 items passed, 747 s
+            fail pending/*: nothing fails under the pending row pcl_slice:electrical: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-eco-d70a
+     - signoff-slew-d70a
+   * - pins over the slew limit, SS, TT, FF
+     - 29, 30, 32
+     - 0, 0, 0
+   * - worst slew, SS, TT, FF
+     - 0.499, 0.499, 0.509 ns
+     - 0.288, 0.291, 0.302 ns
+   * - setup, worst at SS
+     - +3.7 ps
+     - +3.95 ps
+   * - hold, worst of SS, TT and FF
+     - +4.6 ps
+     - +4.59 ps
+
+With the row removed, the same run with the release bars
+(signoff-release-d70a, ``signoff run signoff/pcl_slice.toml -j 6
+--release``) passed every check and compared its figures with the record
+that signoff-slew-d70a wrote::
+
+    PASS  electrical   19 of 19 items passed, 752 s
+    PASS  slack        54 of 54 items passed, 754 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pcl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make final-checks`` on the same database (checks-final-slew-d70a) passed
+the scan shift through all 8 chains, the four-state run, the SLVT share
+(2.3% of 70,218), PD_W, the floorplan check (85 of 85) and the power-down
+simulation at zero delay.
+
 Not done
 --------
 
-- Electrical is open on final-eco-d70a, and no further ECO round has run on
-  the new slew misses. The fix that the paths point to is to buffer the
-  scan-enable nets of the gate copies after the tree stage, with a limit on
-  the length of each new net, before detailed routing.
-- The tree and routing stages were run once, at the thread counts given
-  above. Whether a second build at the same counts gives the same databases
-  was not checked, and ``make signoff`` runs every stage at one thread count.
-- The ECO stage's new stop on unrouted nets has not been seen to fail on a
-  bad input.
-- The power-down simulation has not run on the netlist of final-eco-d70a to
-  its end. A run with the fast corner's SDF, cut at phase 1, was started and
-  had not ended when this record was written.
+- The database was built in steps, at 4 threads for placement, 8 for the
+  tree, global routing and both ECO rounds' applying sessions, 12 for
+  detailed routing and 6 for the first round's choosing session. The
+  Makefile now pins these counts, but a clean ``make signoff`` has not
+  rebuilt the database. The tree and global-route stages repeated exactly
+  ("Repeatable builds of one commit"). Detailed routing and the ECO rounds
+  have not been repeated.
+- The slew round fixes nets that the first round's design repair built on
+  estimates. Buffering the scan-enable nets of the gate copies in the tree
+  stage would remove the cause, and has not been tried.
+- The ECO stage's stop on unrouted nets has not been seen to fail on a bad
+  input.
