@@ -222,6 +222,35 @@ the sign-off read 2.456% on VSS at PD_W's north edge on route-fifth
 (signoff-fifth). With the sites above, on the same database, it read 1.77% on
 VDD, 0.77% on VDD_W and 2.02% on VSS (ir-trial-c, 113.95 mW).
 
+On the signed-off database, final-slew-d70a, the sign-off read the drops
+below at the workload window's 117 mW (signoff-slew-d70a). Static drop
+grows in proportion to current, so the column for 1.25 times the power is
+scaled from the run and was not run itself.
+
+.. list-table:: Static IR drop of final-slew-d70a
+   :header-rows: 1
+
+   * - Rail
+     - Sites
+     - Drop at 117 mW
+     - Margin to 2.4%
+     - Scaled to 1.25 times, against 3%
+   * - VDD
+     - 5
+     - 1.62% (11.4 mV)
+     - 0.78 points
+     - 2.03%
+   * - VDD_W
+     - 4
+     - 0.86% (6.0 mV)
+     - 1.54 points
+     - 1.07%
+   * - VSS
+     - 9
+     - 2.09% (14.6 mV)
+     - 0.31 points
+     - 2.61%
+
 Power grid
 ----------
 

@@ -326,3 +326,16 @@ input hold figures agree with flat timing within 0.30 ps. The 24 output hold
 figures read 5.6 to 26.4 ps later in the view, as described above, and are
 not judged. final-eco-d70a is not signed off, since electrical is open
 (signoff-eco-d70a), so these views are not a release.
+
+Views of final-slew-d70a (handoff-slew-d70a)
+--------------------------------------------
+
+final-slew-d70a, the database that signoff-release-d70a signed off, gave
+the views again with ``make handoff NUM_CORES=2`` in its own build folder.
+Every step passed. The LEF check passed 8 of 8, with the 12 M7 bands free of
+obstructions. The 60 setup and input hold figures of the six timing views
+agree with flat timing within 0.30 ps, and the 24 output hold figures read
+5.6 to 26.3 ps later in the view, as described above, and are not judged.
+
+The views come from a database that was built in steps, not from a clean
+checkout, so they are not marked as the views of a release.
