@@ -6,14 +6,26 @@ slice (``pcl_slice``) in the slice row, join it to the supplies and bumps,
 and hook up its clocks, resets, ports and scan chains. The behaviour at the
 ports is specified in the Tonasket-PCL interface specification, and the
 design itself in the Tonasket-PCL specification. Figures of the layout come
-from the routed, filled and streamed database of run final-third, from which
-the hand-off views were also written. The slice is not signed off, and the
-section Known limits lists what is still open.
+from final-slew-d70a, the database of RTL 2327c74 that was routed in
+route-d70a, repaired in two ECO rounds, filled and streamed. The first round
+repaired setup, hold and slew on the extraction, and the second
+(``make eco-slew``) split two scan-enable nets that the routes had made slow,
+as the run record "Layout of the current RTL" (section "ECO slew round")
+describes. The hand-off views were written from the same database (run
+handoff-slew-d70a).
+
+The sign-off command, run with the release bars, passed 29 checks with
+nothing pending on final-slew-d70a (run signoff-release-d70a), in the modes
+``func``, ``func_woff`` and ``shift`` at SS, TT and FF. The worst setup slack is
++3.95 ps at SS and the worst hold slack +4.59 ps at FF, and no pin exceeds the
+slew limit (worst 0.302 ns at FF against 0.32 ns). The database was built in
+steps, so release 1.0 is not marked, and the section Known limits lists this
+and what else the top must allow for.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 285.12 x 144.99 um with its origin at the lower
+The block is a rectangle of 285.444 x 144.99 um with its origin at the lower
 left corner. The core is inset by 2.16 um on every side. The views describe the
 block in its R0 orientation, and any placement must keep the bump sites below
 on the top's own bump grid.
@@ -85,7 +97,7 @@ Supplies and bumps
    * - ``PD_W``
      - ``VDD_W``, ``VSS``
      - pipe W and its six macros
-     - (140.130, 50.625) to (259.308, 142.830)
+     - (140.562, 49.545) to (259.740, 142.830)
 
 Both rails run at 0.63 V at the SS corner. ``VSS`` is common. ``VDD_W`` is
 switched by the board regulator, and ``upf/pcl_slice.upf`` describes the two
@@ -96,7 +108,7 @@ connects the three supply ports.
 The block pins of the three supplies are its M9 straps, 3.9 um wide on a 10 um
 pitch. The straps over ``PD_W`` carry ``VDD_W`` and ``VSS``, and those outside
 it ``VDD`` and ``VSS``. The bumps lie on a 50 um grid whose first site is at
-(17.560, 22.495) um. The block stores this origin in its database as
+(17.722, 22.495) um. The block stores this origin in its database as
 ``bump_origin_x`` and ``bump_origin_y``, and the top places the block so that
 its own bump grid meets these sites. Each 16 um pad covers one whole M9 strap
 of its rail.
@@ -106,16 +118,16 @@ of its rail.
    :stub-columns: 1
 
    * - y (um)
-     - x = 17.560
-     - 67.560
-     - 117.560
-     - 167.560
-     - 217.560
-     - 267.560
+     - x = 17.722
+     - 67.722
+     - 117.722
+     - 167.722
+     - 217.722
+     - 267.722
    * - 122.495
      - VDD
      - VSS
-     - VDD
+     - VSS
      - VDD_W
      - VDD_W
      - VSS
@@ -125,7 +137,7 @@ of its rail.
      - VSS
      - VDD_W
      - VDD_W
-     - VDD
+     - VSS
    * - 22.495
      - VDD
      - VSS
@@ -136,9 +148,16 @@ of its rail.
 
 ``VDD_W`` is fed only from its four bumps over ``PD_W``. ``VSS`` in ``PD_W``
 is joined to the rest of the block's ground grid and fed from the ``VSS``
-bumps around the region. The specification's static drop limit of 3% on each
-rail covers the block and the top together, so the top's own drop must be
-subtracted from what the block is allowed.
+bumps around the region, which is why the sites beside ``PD_W``'s own carry
+``VSS``. That gives 5 sites to ``VDD``, 4 to ``VDD_W`` and 9 to ``VSS``.
+
+The specification's static drop limit of 3% on each rail covers the block and
+the top together, so the top's own drop must be subtracted from what the block
+is allowed. With ideal supplies at these sites and 117 mW in the workload
+window, the block's own static drop on final-slew-d70a is 1.62% on ``VDD``,
+0.86% on ``VDD_W`` and 2.09% on ``VSS`` (run signoff-release-d70a). The
+Tonasket-PCL floorplan notes (section "Bump sites") give the margin of each
+rail.
 
 Power sequencing of VDD_W
 -------------------------
@@ -173,7 +192,7 @@ is lost in any of these cases.
 
 Every signal from pipe W into ``PD_AON`` passes an AND or OR clamp of kit
 gates (``u_w_clamp``), which holds it at the value that reads as idle. The
-clamps are placed in ``PD_AON``, just outside the south-west corner of
+clamps are placed in ``PD_AON``, most of them just outside the west edge of
 ``PD_W``. They are closed while ``W_ISO`` is set and ``scan_en`` is low.
 
 Clocks
@@ -207,10 +226,12 @@ W's clock ``w_clk`` is made inside the block by a clock gate on ``clk``.
 The mean clock arrival at the block's registers, counted from the edge at the
 pin, is the reference of every port budget below. The timing views include it
 in their arcs. The table gives the latency of the register that the budgets
-count from, as measured in ``func`` on final-third (run handoff-views). In
-``func_woff`` the figures are up to 3 ps lower, because pipe W's registers are
-not clocked. The setup figure is the register's late arrival and the hold
-figure its early one, which differ by 4 to 15 ps even without derates.
+count from, as measured in ``func`` on final-slew-d70a (run
+handoff-slew-d70a). The setup figure is the register's late arrival and the
+hold figure its early one, which differ by 4 to 13 ps even without derates.
+In ``func_woff``, where pipe W's registers are not clocked, the ``clk`` hold
+figures are up to 2.4 ps lower and the setup figures differ by less than
+1 ps. The ``aclk`` figures are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -221,20 +242,25 @@ figure its early one, which differ by 4 to 15 ps even without derates.
      - ``aclk``, setup (ps)
      - ``aclk``, hold (ps)
    * - SS
-     - 306.4
-     - 291.7
-     - 335.8
-     - 328.2
+     - 289.5
+     - 276.5
+     - 346.6
+     - 339.2
    * - TT
-     - 232.2
-     - 223.1
-     - 253.2
-     - 247.7
+     - 220.7
+     - 211.4
+     - 259.1
+     - 253.9
    * - FF
-     - 190.7
-     - 182.7
-     - 206.2
-     - 202.0
+     - 182.2
+     - 173.2
+     - 210.0
+     - 206.0
+
+The sign-off checks how far the clock arrival of each port register lies from
+its clock's mean. On final-slew-d70a the furthest ``clk`` port register lies
+26.6 ps from the mean at SS, against a limit of 47.15 ps, and the furthest
+``aclk`` one 4.7 ps (signoff-release-d70a).
 
 Resets
 ------
@@ -305,6 +331,34 @@ them the same way or leaves them untimed.
 At the top, the timing views take the place of these budgets. Their arcs start
 at the ``clk`` and ``aclk`` pins and include the block's clock latency.
 
+Hold on the inputs has little margin, least at the key port. The table gives
+the flat design's worst hold slack from each input group in ``func`` on
+final-slew-d70a, with OCV and without the SDC's driver, as the views are
+written (run handoff-slew-d70a). In ``func_woff`` the key and result figures
+are up to 2.3 ps lower. With the driver, signoff-release-d70a measured
++6.6 ps at SS from ``key_data[75]`` into ``u_key_in.admit_key0[75]``. The
+top's own driver and wire must not shorten these paths.
+
+.. list-table:: Input hold slack, ``func``, with OCV (ps)
+   :header-rows: 1
+
+   * - Inputs
+     - SS
+     - TT
+     - FF
+   * - ``key_data``, ``key_valid``
+     - 8.3
+     - 11.0
+     - 6.1
+   * - ``result_ready``
+     - 42.9
+     - 26.9
+     - 12.1
+   * - ``s_axi_*``
+     - 25.2
+     - 14.6
+     - 6.2
+
 Scan
 ----
 
@@ -336,8 +390,8 @@ clamps, and raises ``w_pwr_req``, so ``VDD_W`` must be up during shift.
    * - 2
      - ``clk``
      - ``PD_AON``
-     - 2,012
-     - true
+     - 2,013
+     - inverted
    * - 3
      - ``clk``
      - ``PD_AON``
@@ -346,8 +400,8 @@ clamps, and raises ``w_pwr_req``, so ``VDD_W`` must be up during shift.
    * - 4
      - ``clk``
      - ``PD_AON``
-     - 2,012
-     - true
+     - 2,013
+     - inverted
    * - 5
      - ``clk``
      - ``PD_AON``
@@ -365,9 +419,9 @@ clamps, and raises ``w_pwr_req``, so ``VDD_W`` must be up during shift.
      - inverted
 
 The lengths and polarities are those that the project's scan shift
-simulation traced on final-third (``make final-checks``). Chains 0 and 1 leave
-through the clamps. The order of the flops in each chain is handed over as
-``scan/pcl_slice_chains.json``.
+simulation traced and shifted on final-slew-d70a (``make final-checks``, run
+checks-final-slew-d70a). Chains 0 and 1 leave through the clamps. The order of
+the flops in each chain is handed over as ``scan/pcl_slice_chains.json``.
 
 Hand-off views
 --------------
@@ -386,16 +440,18 @@ written in an OpenROAD session of its own with one corner loaded.
      - Checked against
    * - ``gds/pcl_slice.gds``
      - the streamed layout, a copy of ``6_final.gds``
-     - the sign-off's DRC and LVS on final-third (run signoff-fourth)
+     - the sign-off's DRC and LVS on final-slew-d70a (run
+       signoff-release-d70a)
    * - ``netlist/pcl_slice.v``, ``netlist/pcl_slice_pg.v``
      - the final netlist without and with supply pins, taps, fill and decap
        left out
      - ``pcl_slice.v`` by the sign-off's equivalence, gate simulation and LVS
-       in signoff-fourth, ``pcl_slice_pg.v`` by nothing of its own
+       in signoff-release-d70a, ``pcl_slice_pg.v`` by nothing of its own
    * - ``lef/pcl_slice.lef``
      - abstract of the block: size, signal pins, ``VDD``, ``VDD_W`` and
        ``VSS`` on M9, obstructions on M1 to M9 with the M7 bands open
      - ``flow/handoff_lef.py`` against the database, in ``lef/check.txt``
+       (8 of 8 passed)
    * - ``lib/pcl_slice_MODE_CORNER.lib``
      - timing views for ``func`` and ``func_woff`` at SS, TT and FF
      - flat timing of the same corner, in ``compare/``
@@ -407,10 +463,11 @@ written in an OpenROAD session of its own with one corner loaded.
      - the SDC of each mode as the block's sign-off reads it, which sources
        the sign-off command's ``/opt/signoff/sdc.tcl`` for the mean clock
        arrival
-     - the sign-off's timing checks in signoff-fourth
+     - the sign-off's timing checks in signoff-release-d70a
    * - ``upf/pcl_slice.upf``
      - the two domains and the isolation
-     - the power-down simulation of ``make final-checks`` on final-third
+     - the power-down simulation at zero delay of ``make final-checks`` on
+       final-slew-d70a (checks-final-slew-d70a)
    * - ``pins/pcl_slice_pins.txt``, ``pins/pin_order.txt``
      - every signal pin with its edge, index, layer and centre, and the order
        file
@@ -418,7 +475,7 @@ written in an OpenROAD session of its own with one corner loaded.
        order differ from the file
    * - ``scan/pcl_slice_chains.json``
      - the flops of each chain in shift order
-     - the scan shift simulation of ``make final-checks`` on final-third
+     - the scan shift simulation of ``make final-checks`` on final-slew-d70a
 
 ASAP7 has one set of extraction rules, so the flow extracts once and every
 corner reads the same SPEF. Only the cell libraries change between corners.
@@ -432,44 +489,38 @@ own. The comparison reads each view as the one cell of a wrapper with the
 block's ports under the same SDC, and sets the worst setup and hold slack of
 each port group against the flat extracted design, both without derates. The
 view's slack is moved by the clock latency of the register that the group's
-budget counts from, since the view starts at the pin. The results stand in the
-run record Hand-off views of final-third.
-
-There is no view for the shift mode. The top times scan shift at 10 ns on the
-block's netlist and SPEF, or leaves it to the block's own sign-off.
+budget counts from, since the view starts at the pin. On final-slew-d70a all
+60 setup and input hold figures of the six views agree with flat timing within
+0.30 ps. The 24 output hold figures are not judged (see Known limits). The
+results stand in the run record "Hand-off views of final-third", section
+"Views of final-slew-d70a (handoff-slew-d70a)".
 
 Known limits
 ------------
 
-- The slice is not signed off. The full sign-off run on final-third
-  (signoff-fourth) left six checks open under their rows in
-  ``signoff/pending``. Setup in ``func`` misses by a few picoseconds at SS on
-  the clock-gate enables fed from the ``W_ISO`` register, and hold misses at
-  FF on pipe W's return registers and at SS into the key port registers.
-  75 pins exceed the slew limit at SS. The static drop on ``VSS`` exceeds its
-  limit near pipe A's north-west node bank. Clock-pin slew at TT exceeds its
-  limit behind some clock-gate copies. The router left four M4 spacing
-  markers where the stacked node banks abut. Throughput with both pipes
-  measures 2.503 cycles a packet against 2.5 in a short window.
-- A rebuild that addresses the routing, IR and clock items has routed without
-  markers but has not yet been through the ECO, the final stage or the
-  sign-off. Its views will differ from these.
+- The database was built in steps, each stage on its own at the thread count
+  that the Makefile now pins, and not by one ``make signoff`` from a clean
+  checkout. Detailed routing and the two ECO rounds have not been repeated
+  (run record "Layout of the current RTL", section "Not done"). Release 1.0
+  is marked only once such a clean run gives SIGNOFF PASS, so it is not
+  marked, and these views are not those of a release.
+- The power-down simulation has passed all five phases on final-slew-d70a at
+  zero delay only. With the fast corner's SDF it passed all five on the
+  netlist of final-eco-d70a (run powerdown-sdf-fast-eco-d70a), which lacks
+  only the 22 buffers that the slew round added on scan-enable nets.
 - The timing views give one clock-to-output delay, the latest, for both setup
   and hold. Hold at the top on the block's outputs is therefore optimistic by
   the spread between the earliest and latest path to each output, up to
-  21.4 ps at SS and 11.9 ps at FF on final-third (run handoff-views).
+  26.3 ps at SS and 14.8 ps at FF on final-slew-d70a (run handoff-slew-d70a).
 - The input check arcs are single values measured with an ideal input slew.
   A slow driver at the top lengthens the block's internal paths, which the
   view does not show.
-- Hold into the key port registers is short. With the SDC's driver,
-  signoff-fourth found 7.4 ps missing at SS. Without it, as the views are
-  written, flat timing with OCV misses by 28.6 ps at SS and 11.9 ps at FF
-  (run handoff-views). The top's own driver and wire must cover this, or the
-  top must delay ``key_data``.
+- There is no view for the shift mode. The top times scan shift at 10 ns on
+  the block's netlist and SPEF, or leaves it to the block's own sign-off.
 - The macros have a typical view only, which every corner reads, so every
   figure that rests on their timing is an estimate.
 - The timing views carry no supply pins, and their area is that of the cells
-  (21,088.6 um2), not the outline. The LEF gives the outline and the netlist
+  (22,851.4 um2), not the outline. The LEF gives the outline and the netlist
   with supply pins the supply connections.
 - The abstract also obstructs M9 over the supply pins, as abstracts of routed
   blocks do, and carries obstructions on the implant layers. The top connects
