@@ -222,8 +222,9 @@ the sign-off read 2.456% on VSS at PD_W's north edge on route-fifth
 (signoff-fifth). With the sites above, on the same database, it read 1.77% on
 VDD, 0.77% on VDD_W and 2.02% on VSS (ir-trial-c, 113.95 mW).
 
-On the signed-off database, final-slew-d70a, the sign-off read the drops
-below at the workload window's 117 mW (signoff-slew-d70a). Static drop
+On final-slew-d70a, the database that passed the sign-off command, its IR
+check read the drops below at the workload window's 117 mW
+(signoff-release-d70a). Static drop
 grows in proportion to current, so the column for 1.25 times the power is
 scaled from the run and was not run itself.
 

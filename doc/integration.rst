@@ -504,10 +504,11 @@ Known limits
   (run record "Layout of the current RTL", section "Not done"). Release 1.0
   is marked only once such a clean run gives SIGNOFF PASS, so it is not
   marked, and these views are not those of a release.
-- The power-down simulation has passed all five phases on final-slew-d70a at
-  zero delay only. With the fast corner's SDF it passed all five on the
-  netlist of final-eco-d70a (run powerdown-sdf-fast-eco-d70a), which lacks
-  only the 22 buffers that the slew round added on scan-enable nets.
+- The power-down simulation passes all five phases on final-slew-d70a at
+  zero delay and with the fast corner's SDF (run
+  powerdown-sdf-fast-slew-d70a). With the slow corner's SDF and stretched
+  clocks it fails after the load with wrong results, for a reason not yet
+  found (run powerdown-sdf-slow-slew-d70a).
 - The timing views give one clock-to-output delay, the latest, for both setup
   and hold. Hold at the top on the block's outputs is therefore optimistic by
   the spread between the earliest and latest path to each output, up to

@@ -330,7 +330,7 @@ not judged. final-eco-d70a is not signed off, since electrical is open
 Views of final-slew-d70a (handoff-slew-d70a)
 --------------------------------------------
 
-final-slew-d70a, the database that signoff-release-d70a signed off, gave
+final-slew-d70a, the database that passed signoff-release-d70a, gave
 the views again with ``make handoff NUM_CORES=2`` in its own build folder.
 Every step passed. The LEF check passed 8 of 8, with the 12 M7 bands free of
 obstructions. The 60 setup and input hold figures of the six timing views

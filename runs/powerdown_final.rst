@@ -482,6 +482,63 @@ accesses in the first cycle after each reset among them::
 
 final-d70a is not signed off, and the bad inputs and SDF were not run on it.
 
+Netlist of final-slew-d70a
+--------------------------
+
+``make final-checks`` ran the bench on the netlist of final-slew-d70a, the
+database that passed signoff-release-d70a, at zero delay. It passed all
+five phases in 1,755 s::
+
+    powerdown_hooks: 6331 cells and 0 registers of pipe W, 10164 always-on flops or registers (10164 bits), 1 of 131 clamps with pipe W on pin B
+    phase 3, rail loss, ended in cycle 146434 with 720 results and 0 errors
+    POWERDOWN PASS: 1100 results match in 188564 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
+
+Both bad inputs fail on the same netlist, and the make target exits with an
+error (powerdown-open-clamp-slew-d70a, powerdown-no-reload-slew-d70a)::
+
+    fault open_clamp: clamp of ret_valid held open from cycle 60120
+    error in cycle 60171: clamps still open 4 cycles after the rail failed
+    POWERDOWN FAIL: 2 errors by the end of phase 1, orderly power-down
+
+    fault no_reload: W's rules not reloaded after the power-down
+    error in cycle 61914: an always-on flop or block output became unknown
+
+With the fast corner's SDF and its maximum delays, the bench passed all five
+phases on the netlist of final-eco-d70a in 4,326 s (powerdown-sdf-fast-eco-d70a)::
+
+    phase 4, core reset, ended in cycle 188564 with 1100 results and 0 errors
+    outputs settled at most 321.0 ps after the rising edge of clk, in cycle 59777
+    POWERDOWN PASS: 1100 results match in 188564 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
+
+final-eco-d70a differs from final-slew-d70a only by the slew round's 22
+buffers on scan-enable nets, which the bench holds low. The same run on the
+netlist of final-slew-d70a, with its own fast-corner SDF, passed all five
+phases as well, in 6,939 s with two other simulations beside it
+(powerdown-sdf-fast-slew-d70a)::
+
+    phase 3, rail loss, ended in cycle 146434 with 720 results and 0 errors
+    phase 4, core reset, ended in cycle 188564 with 1100 results and 0 errors
+    outputs settled at most 320.0 ps after the rising edge of clk, in cycle 59777
+    POWERDOWN PASS: 1100 results match in 188564 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
+
+The slow corner's SDF, with its maximum delays and the clocks stretched ten
+times (``POWERDOWN_STRETCHED_CLOCK=1``), failed on the same netlist
+(powerdown-sdf-slow-slew-d70a). The load ended without error, and the first
+results after it came back wrong, some with unknown bits::
+
+    phase 0, reset and load, ended in cycle 59774 with 0 results and 0 errors
+    outputs settled at most 979.0 ps after the rising edge of clk, in cycle 21
+    error in cycle 59909: result 0 is 02000000, expected 01aeb500
+    error in cycle 59967: result_data 0XXX0X0f while result_valid
+
+We have not found the cause. Sign-off timing at SS passes in every mode on
+this database, and the same netlist passes at zero delay and with the fast
+corner's delays. What differs is the stretched clock, which scales only the
+bench's own times, and the slow corner's cell and wire delays, while the
+macro models keep their one clock-to-output of 218 ps at every corner. A run
+with the slow corner's minimum delays and the stretched clock was started to
+tell the two apart and had not ended when this record was written.
+
 What failed or went unchecked
 -----------------------------
 
@@ -500,10 +557,10 @@ What failed or went unchecked
   the reset of the return word, passes on the RTL, and RTL 2327c74 passes on
   its tree stage's netlist and on the final netlist of final-d70a, at zero
   delay.
-- With SDF only phases 0 and 1 have run, at the fast corner on the
-  netlist of final-d70a (powerdown-sdf-fast-d70a). The slow corner ran for
-  79 minutes without a visible phase end and was stopped. Phases 2 to 4
-  are zero-delay only.
+- With the slow corner's SDF the bench fails on final-slew-d70a in phase 1,
+  with wrong results from the first lookups after the load
+  (powerdown-sdf-slow-slew-d70a). The cause is not known. With the fast
+  corner's SDF all five phases pass.
 - With SDF, timing checks are left out, as are 287 wire delays at the
   block's ports and 34 into the macros. The conditional delays of each pin
   pair are merged into one.

@@ -112,6 +112,8 @@ place-d70a,placement_density,2327c74,14,4,detailed placement without timing-driv
 hold-scan-margin,placement_density,1192817,14,2,hold repair alone on cts-tenth's tree with 10 ps on scan inputs and 20 ps elsewhere (2873 hold buffers against 5651 with 20 ps everywhere),func,,,,,,,
 cts-d70a,layout_d70a,2327c74,14,8,tree stage of place-d70a with 10 ps of hold margin on scan inputs (1392 balancing and 2355 hold buffers),func,17.8,0.0,2.6,,,,
 grt-d70a,layout_d70a,2327c74,14,8,global-route stage of cts-d70a (991565 um; hold on the estimates -27.5 ps at SS and -19.4 ps at FF),func,22.1,0.0,-19.4,0,,,
+cts-repeat-d70a,repeatable_builds,2327c74,14,8,second tree stage from a copy of place-d70a's folder (DEF identical to cts-d70a),func,17.8,0.0,2.6,,,,
+grt-repeat-d70a,repeatable_builds,2327c74,14,8,second global-route stage after cts-repeat-d70a (DEF identical to grt-d70a; hold on the estimates -27.5 ps at SS and -19.4 ps at FF),func,22.1,0.0,-19.4,0,,,
 powerdown-cts-d70a,powerdown_final,2327c74,14,1,power-down simulation of cts-d70a's netlist at zero delay: all five phases pass with 1100 results after 3 rail drops,func,,,,,,,
 route-d70a,layout_d70a,2327c74,14,12,detailed route of grt-d70a (839150 um; no marker after 17 passes; 1 h 55 min),,,,,,0,,
 final-d70a,layout_d70a,2327c74,14,6,final stage of route-d70a without the ECO (flow SDC on the extraction),func,-34.7,-3243.7,-15.7,,0,70123,
@@ -125,3 +127,14 @@ signoff-eco-d70a,layout_d70a,2327c74,14,6,full sign-off on final-eco-d70a in eve
 rc-correlation-d70a,rc_correlation,2327c74,14,2,estimates of grt-d70a against route-d70a's extraction: global-route setup 48.9 ps optimistic on average at the 300 worst endpoints,func,,,,,,,
 powerdown-sdf-fast-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-d70a's netlist with the fast corner's SDF (maximum delays) cut at phase 1: phases 0 and 1 pass in 82 minutes,func,,,,,,,
 handoff-eco-d70a,handoff_views,2327c74,14,2,hand-off views from final-eco-d70a: LEF check 8 of 8; setup and input hold of the six timing views within 0.3 ps of flat timing,func,,,,,,,
+eco-slew-d70a,layout_d70a,2327c74,14,8,ECO slew round on final-eco-d70a's routed database: 2 nets over 310.4 ps split by 22 BUFx6f in 3 and 2 levels; routed with 0 markers (279 untouched nets changed by 6.3 um; 70586 kept),func,3.7,0.0,4.6,,0,70218,
+final-slew-d70a,layout_d70a,2327c74,14,8,final stage on the slew round's database: fill; extraction; netlist; GDS,func,4.0,0.0,6.0,,,70218,
+signoff-slew-d70a,layout_d70a,2327c74,14,6,full sign-off on final-slew-d70a in every mode: 27 passed; electrical passes (worst slew 0.288/0.291/0.302 ns at SS/TT/FF) and fails only on its stale pending row,func,3.954,,4.588,,0,,
+checks-final-slew-d70a,layout_d70a,2327c74,14,2,make final-checks on final-slew-d70a: scan shift through 8 chains; four-state; SLVT 2.3% of 70218; PD_W; floorplan 85 of 85; power-down at zero delay 1100 results after 3 rail drops,func,,,,,,,
+signoff-release-d70a,layout_d70a,2327c74,14,6,full sign-off with the release bars on final-slew-d70a after the electrical row left signoff/pending: SIGNOFF PASS with 29 passed; figures equal to the record of signoff-slew-d70a,func,3.954,,4.588,,0,,
+handoff-slew-d70a,handoff_views,2327c74,14,2,hand-off views from final-slew-d70a: LEF check 8 of 8; setup and input hold of the six timing views within 0.3 ps of flat timing; output hold 5.6 to 26.3 ps optimistic (not judged),func,,,,,,,
+powerdown-open-clamp-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist at zero delay with an open clamp: fails in phase 1 (clamps open 4 cycles after the rail failed; always-on flops unknown),func,,,,,,,
+powerdown-no-reload-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist at zero delay without W's reload: fails in phase 2 (block outputs unknown from cycle 61914),func,,,,,,,
+powerdown-sdf-fast-eco-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-eco-d70a's netlist with the fast corner's SDF (maximum delays): all five phases pass with 1100 results after 3 rail drops in 4326 s; outputs settle 321 ps after the clock,func,,,,,,,
+powerdown-sdf-fast-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist with the fast corner's SDF (maximum delays): all five phases pass with 1100 results after 3 rail drops in 6939 s; outputs settle 320 ps after the clock,func,,,,,,,
+powerdown-sdf-slow-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist with the slow corner's SDF (maximum delays) and the clocks stretched ten times: fails in phase 1 with wrong results from the first lookups after the load (cause not found),func,,,,,,,
