@@ -535,9 +535,18 @@ We have not found the cause. Sign-off timing at SS passes in every mode on
 this database, and the same netlist passes at zero delay and with the fast
 corner's delays. What differs is the stretched clock, which scales only the
 bench's own times, and the slow corner's cell and wire delays, while the
-macro models keep their one clock-to-output of 218 ps at every corner. A run
-with the slow corner's minimum delays and the stretched clock was started to
-tell the two apart and had not ended when this record was written.
+macro models keep their one clock-to-output of 218 ps at every corner. The
+same run with the slow corner's minimum delays failed the same way
+(powerdown-sdf-slow-min-slew-d70a), so the spread between minimum and maximum
+delays is not the cause::
+
+    outputs settled at most 916.0 ps after the rising edge of clk, in cycle 21
+    error in cycle 59855: result 0 is 00000000, expected 01aeb500
+    error in cycle 59909: result 4 is 00000004, expected 01d67604
+
+A run with the fast corner's SDF and the stretched clock, cut at phase 1,
+would tell whether the stretched clock is at fault. It was started and had
+not ended when this record was written.
 
 What failed or went unchecked
 -----------------------------
