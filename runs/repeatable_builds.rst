@@ -152,6 +152,15 @@ The tree, its balancing and hold buffers, the scan reorder after the tree and
 the repair at global route therefore repeat at 8 threads. DEF holds no
 routing guides, so the guides of the two global routes were not compared.
 
+We then ran ``make NUM_CORES=12 route`` in the same folder
+(route-repeat-d70a, 1 h 44 min). route-d70a had run at 12 threads too. The
+router reported the same marker count after each of its 23 passes, and the
+two databases were byte-identical::
+
+    PASS 5_3_detail_route.odb: 2573037 DEF lines identical
+    compare_builds: 1 of 1 stages identical
+
+
 Other thread counts
 -------------------
 
@@ -165,8 +174,9 @@ counts were not tried.
 Not compared
 ------------
 
-- Detailed routing, the two ECO rounds and the final stage were not rerun,
-  so their repeatability is not shown.
+- The two ECO rounds and the final stage were not rerun, so their
+  repeatability is not shown. The first round's choosing session ran at 6
+  threads and the others at 8, which the Makefile now pins.
 - The placement reports of ``make sta`` were not compared.
 - Builds on another machine were not compared. A CI run once reached a
   different global placement at the same thread count
