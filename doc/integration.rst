@@ -506,9 +506,10 @@ Known limits
   marked, and these views are not those of a release.
 - The power-down simulation passes all five phases on final-slew-d70a at
   zero delay and with the fast corner's SDF (run
-  powerdown-sdf-fast-slew-d70a). With the slow corner's SDF and stretched
-  clocks it fails after the load with wrong results, for a reason not yet
-  found (run powerdown-sdf-slow-slew-d70a).
+  powerdown-sdf-fast-slew-d70a). The slow corner's SDF has no valid run, since
+  the bench's stretched clock, which that corner needs, fails with either
+  corner's delays (runs powerdown-sdf-slow-slew-d70a and
+  powerdown-sdf-fast-stretched-slew-d70a).
 - The timing views give one clock-to-output delay, the latest, for both setup
   and hold. Hold at the top on the block's outputs is therefore optimistic by
   the spread between the earliest and latest path to each output, up to

@@ -544,9 +544,16 @@ delays is not the cause::
     error in cycle 59855: result 0 is 00000000, expected 01aeb500
     error in cycle 59909: result 4 is 00000004, expected 01d67604
 
-A run with the fast corner's SDF and the stretched clock, cut at phase 1,
-would tell whether the stretched clock is at fault. It was started and had
-not ended when this record was written.
+The fast corner's SDF with the stretched clock, cut at phase 1, failed too,
+right after the load, with ``key_ready`` unknown
+(powerdown-sdf-fast-stretched-slew-d70a)::
+
+    phase 0, reset and load, ended in cycle 59774 with 0 results and 0 errors
+    error in cycle 59814: control output unknown: key_ready x result_valid 0 w_pwr_req 1 awready 0 wready 0 arready 0 bvalid 0 rvalid 0
+
+The same SDF at the normal clock passes all five phases, so the stretched
+clock breaks the run by itself, and the slow corner has no valid result yet.
+We have not found what in the stretched mode goes wrong.
 
 What failed or went unchecked
 -----------------------------
@@ -566,10 +573,10 @@ What failed or went unchecked
   the reset of the return word, passes on the RTL, and RTL 2327c74 passes on
   its tree stage's netlist and on the final netlist of final-d70a, at zero
   delay.
-- With the slow corner's SDF the bench fails on final-slew-d70a in phase 1,
-  with wrong results from the first lookups after the load
-  (powerdown-sdf-slow-slew-d70a). The cause is not known. With the fast
-  corner's SDF all five phases pass.
+- The slow corner's SDF has no valid result. Its outputs settle after the
+  bench samples them at the normal clock, and the stretched clock fails even
+  with the fast corner's SDF (powerdown-sdf-fast-stretched-slew-d70a). With
+  the fast corner's SDF at the normal clock all five phases pass.
 - With SDF, timing checks are left out, as are 287 wire delays at the
   block's ports and 34 into the macros. The conditional delays of each pin
   pair are merged into one.

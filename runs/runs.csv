@@ -140,3 +140,4 @@ powerdown-sdf-fast-eco-d70a,powerdown_final,2327c74,14,1,power-down simulation o
 powerdown-sdf-fast-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist with the fast corner's SDF (maximum delays): all five phases pass with 1100 results after 3 rail drops in 6939 s; outputs settle 320 ps after the clock,func,,,,,,,
 powerdown-sdf-slow-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist with the slow corner's SDF (maximum delays) and the clocks stretched ten times: fails in phase 1 with wrong results from the first lookups after the load (cause not found),func,,,,,,,
 powerdown-sdf-slow-min-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist with the slow corner's SDF (minimum delays) and the clocks stretched ten times: fails in phase 1 like powerdown-sdf-slow-slew-d70a (result 0 wrong in cycle 59855),func,,,,,,,
+powerdown-sdf-fast-stretched-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist with the fast corner's SDF and the clocks stretched ten times cut at phase 1: fails right after the load with key_ready unknown; the same SDF at the normal clock passes,func,,,,,,,
