@@ -500,8 +500,9 @@ Known limits
 
 - The database was built in steps, each stage on its own at the thread count
   that the Makefile now pins, and not by one ``make signoff`` from a clean
-  checkout. The two ECO rounds have not been repeated (run record
-  "Repeatable builds of one commit"). Release 1.0
+  checkout. A second build repeated every stage through the first ECO round
+  exactly, and the slew round has not been repeated (run record "Repeatable
+  builds of one commit"). Release 1.0
   is marked only once such a clean run gives SIGNOFF PASS, so it is not
   marked, and these views are not those of a release.
 - The power-down simulation passes all five phases on final-slew-d70a at

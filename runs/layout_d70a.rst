@@ -314,9 +314,9 @@ Not done
   tree, global routing and both ECO rounds' applying sessions, 12 for
   detailed routing and 6 for the first round's choosing session. The
   Makefile now pins these counts, but a clean ``make signoff`` has not
-  rebuilt the database. The tree, global-route and detailed-route stages
-  repeated exactly ("Repeatable builds of one commit"). The ECO rounds have
-  not been repeated.
+  rebuilt the database. The tree, global-route and detailed-route stages and
+  the first ECO round repeated exactly ("Repeatable builds of one commit").
+  The slew round has not been repeated.
 - The slew round fixes nets that the first round's design repair built on
   estimates. Buffering the scan-enable nets of the gate copies in the tree
   stage would remove the cause, and has not been tried.

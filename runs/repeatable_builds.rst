@@ -160,6 +160,15 @@ two databases were byte-identical::
     PASS 5_3_detail_route.odb: 2573037 DEF lines identical
     compare_builds: 1 of 1 stages identical
 
+Last, the same folder ran ``make NUM_CORES=8 eco`` with the current
+scripts, in which the first ECO round's procedures moved to a shared file
+and the Makefile pins its choosing session to 6 threads and its applying
+session to 8 (eco-repeat-d70a, about 70 minutes). The edits file equalled
+that of eco-d70a, the router reported the same markers after passes 0 and 1
+(3,103 and 717) and none at the end, and ``5_4_eco.odb`` was byte-identical
+to the database of eco-d70a-route, with the same count of 938 untouched nets
+changed by 22.5 um.
+
 
 Other thread counts
 -------------------
@@ -174,9 +183,8 @@ counts were not tried.
 Not compared
 ------------
 
-- The two ECO rounds and the final stage were not rerun, so their
-  repeatability is not shown. The first round's choosing session ran at 6
-  threads and the others at 8, which the Makefile now pins.
+- The slew round and the final stage were not rerun, so their
+  repeatability is not shown.
 - The placement reports of ``make sta`` were not compared.
 - Builds on another machine were not compared. A CI run once reached a
   different global placement at the same thread count

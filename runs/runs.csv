@@ -115,6 +115,7 @@ grt-d70a,layout_d70a,2327c74,14,8,global-route stage of cts-d70a (991565 um; hol
 cts-repeat-d70a,repeatable_builds,2327c74,14,8,second tree stage from a copy of place-d70a's folder (DEF identical to cts-d70a),func,17.8,0.0,2.6,,,,
 grt-repeat-d70a,repeatable_builds,2327c74,14,8,second global-route stage after cts-repeat-d70a (DEF identical to grt-d70a; hold on the estimates -27.5 ps at SS and -19.4 ps at FF),func,22.1,0.0,-19.4,0,,,
 route-repeat-d70a,repeatable_builds,2327c74,14,12,second detailed route after grt-repeat-d70a (23 passes with the same marker counts as route-d70a; database byte-identical; 1 h 44 min),,,,,,0,,
+eco-repeat-d70a,repeatable_builds,2327c74,14,8,second first ECO round after route-repeat-d70a with the current scripts (choosing at 6 threads; applying at 8): edits file equal to eco-d70a's; 5_4_eco.odb byte-identical to eco-d70a-route's,func,5.0,0.0,5.0,,0,70196,
 powerdown-cts-d70a,powerdown_final,2327c74,14,1,power-down simulation of cts-d70a's netlist at zero delay: all five phases pass with 1100 results after 3 rail drops,func,,,,,,,
 route-d70a,layout_d70a,2327c74,14,12,detailed route of grt-d70a (839150 um; no marker after 17 passes; 1 h 55 min),,,,,,0,,
 final-d70a,layout_d70a,2327c74,14,6,final stage of route-d70a without the ECO (flow SDC on the extraction),func,-34.7,-3243.7,-15.7,,0,70123,
