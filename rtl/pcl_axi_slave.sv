@@ -3,6 +3,7 @@ module pcl_axi_slave (
   input  logic        aclk,
   input  logic        rst,
   input  logic        core_rst,
+  input  logic        core_reset_pending,
 
   // AXI4-LITE
   input  logic [15:0] s_axi_awaddr,
@@ -39,6 +40,7 @@ module pcl_axi_slave (
 
   typedef enum logic [1:0] {
     IDLE,
+    CHECK,
     WAIT,
     RESPOND
   } state_t;
@@ -48,6 +50,7 @@ module pcl_axi_slave (
   logic   last_write;
   logic   write_waiting;
   logic   read_waiting;
+  logic   start_allowed;
   logic   start;
   logic   start_write;
 
@@ -57,9 +60,14 @@ module pcl_axi_slave (
   end
 
   // ARBITRATION
+  // An access waits one aclk cycle in CHECK before the readies rise. A core
+  // reset whose pin fell up to one clk cycle before the access was offered is
+  // pending by then, and the core reset acts two clk cycles after pending
+  // rises, so no handshake falls on an edge at which the core is in reset.
   assign write_waiting = s_axi_awvalid & s_axi_wvalid;
   assign read_waiting = s_axi_arvalid;
-  assign start = (state == IDLE) & ~core_reset_seen & ~acknowledge & (write_waiting | read_waiting);
+  assign start_allowed = ~core_reset_pending & ~core_reset_seen & ~acknowledge & (write_waiting | read_waiting);
+  assign start = (state == CHECK) & start_allowed;
   assign start_write = write_waiting & (~read_waiting | ~last_write);
 
   // TRANSACTION STATE
@@ -86,6 +94,12 @@ module pcl_axi_slave (
 
       case (state)
         IDLE: begin
+          if (start_allowed) begin
+            state <= CHECK;
+          end
+        end
+
+        CHECK: begin
           if (start) begin
             state <= WAIT;
             last_write <= start_write;
@@ -93,6 +107,8 @@ module pcl_axi_slave (
             s_axi_awready <= start_write;
             s_axi_wready <= start_write;
             s_axi_arready <= ~start_write;
+          end else begin
+            state <= IDLE;
           end
         end
 

@@ -2,6 +2,7 @@
 module pcl_key_in (
   input  logic         clk,
   input  logic         rst,
+  input  logic         reset_pending,
   input  logic         scan_en,
 
   // KEY PORT
@@ -87,7 +88,7 @@ module pcl_key_in (
     end else begin
       count <= count_next;
       idle <= idle_next;
-      key_ready <= count_next != 2'd2;
+      key_ready <= count_next != 2'd2 && !reset_pending;
       offer <= count_next == 2'd2 || (count_next == 2'd1 && idle_next == LONE_WAIT);
     end
   end

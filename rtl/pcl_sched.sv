@@ -858,15 +858,22 @@ module pcl_sched #(
   assign w_idle = record_valid[PIPE_W] == '0;
 
   // ASSERTIONS
+  // disable iff covers only the cycles of a reset, so a property that looks
+  // five cycles back names the reset among its causes itself.
+  logic drop_cause;
+
+  assign drop_cause = rst || w_loss;
+
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_loop_check
     // A record reaches WB five cycles after its arbitration.
     assert property (@(posedge clk) disable iff (rst)
-      wb_lookup[pipe] |-> $past(lookup_issue[pipe], 5) && record_context[pipe][WB] == $past(select_context[pipe], 5));
+      wb_lookup[pipe] |-> !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5)
+      && $past(lookup_issue[pipe], 5) && record_context[pipe][WB] == $past(select_context[pipe], 5));
 
-    // Only a loss of VDD_W in between drops it.
+    // Only a loss of VDD_W or a core reset in between drops it.
     assert property (@(posedge clk) disable iff (rst)
-      $past(lookup_issue[pipe], 5) && !$past(w_loss, 1) && !$past(w_loss, 2) && !$past(w_loss, 3)
-      && !$past(w_loss, 4) && !$past(w_loss, 5) |-> wb_lookup[pipe]);
+      $past(lookup_issue[pipe], 5) && !$past(drop_cause, 1) && !$past(drop_cause, 2) && !$past(drop_cause, 3)
+      && !$past(drop_cause, 4) && !$past(drop_cause, 5) |-> wb_lookup[pipe]);
 
     // Returns of a context are at least six cycles apart, so its history is
     // clear at WB and a loss never meets a record there.

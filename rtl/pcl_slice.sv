@@ -65,7 +65,18 @@ module pcl_slice #(
     .q  (axi_rst_n)
   );
 
-  assign core_rst = !core_rst_n;
+  // The core reset acts two cycles after its synchronizer, so that the ports
+  // can refuse a transfer at every edge at which the core is in reset.
+  logic       core_reset_pending;
+  logic [1:0] core_reset_delay;
+
+  assign core_reset_pending = !core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_reset_delay <= {core_reset_delay[0], core_reset_pending};
+  end
+
+  assign core_rst = core_reset_delay[1];
   assign axi_rst = !axi_rst_n;
 
   // KEY PORT AND ADMISSION
@@ -81,20 +92,21 @@ module pcl_slice #(
   logic         hold;
 
   pcl_key_in u_key_in (
-    .clk        (clk),
-    .rst        (core_rst),
-    .scan_en    (scan_en),
-    .key_data   (key_data),
-    .key_valid  (key_valid),
-    .key_ready  (key_ready),
-    .hold       (hold),
-    .admit_valid(admit_valid),
-    .admit_pair (admit_pair),
-    .admit_key0 (admit_key0),
-    .admit_key1 (admit_key1),
-    .admit_tag0 (admit_tag0),
-    .admit_tag1 (admit_tag1),
-    .admit_fire (admit_fire)
+    .clk          (clk),
+    .rst          (core_rst),
+    .reset_pending(core_reset_pending),
+    .scan_en      (scan_en),
+    .key_data     (key_data),
+    .key_valid    (key_valid),
+    .key_ready    (key_ready),
+    .hold         (hold),
+    .admit_valid  (admit_valid),
+    .admit_pair   (admit_pair),
+    .admit_key0   (admit_key0),
+    .admit_key1   (admit_key1),
+    .admit_tag0   (admit_tag0),
+    .admit_tag1   (admit_tag1),
+    .admit_fire   (admit_fire)
   );
 
   // POOL
@@ -352,34 +364,35 @@ module pcl_slice #(
   logic        status_w_reset;
 
   pcl_axi_slave u_axi_slave (
-    .aclk             (aclk),
-    .rst              (axi_rst),
-    .core_rst         (core_rst),
-    .s_axi_awaddr     (s_axi_awaddr),
-    .s_axi_awvalid    (s_axi_awvalid),
-    .s_axi_awready    (s_axi_awready),
-    .s_axi_wdata      (s_axi_wdata),
-    .s_axi_wstrb      (s_axi_wstrb),
-    .s_axi_wvalid     (s_axi_wvalid),
-    .s_axi_wready     (s_axi_wready),
-    .s_axi_bresp      (s_axi_bresp),
-    .s_axi_bvalid     (s_axi_bvalid),
-    .s_axi_bready     (s_axi_bready),
-    .s_axi_araddr     (s_axi_araddr),
-    .s_axi_arvalid    (s_axi_arvalid),
-    .s_axi_arready    (s_axi_arready),
-    .s_axi_rdata      (s_axi_rdata),
-    .s_axi_rresp      (s_axi_rresp),
-    .s_axi_rvalid     (s_axi_rvalid),
-    .s_axi_rready     (s_axi_rready),
-    .request          (request),
-    .request_write    (request_write),
-    .request_addr     (request_addr),
-    .request_wdata    (request_wdata),
-    .request_wstrb    (request_wstrb),
-    .acknowledge      (acknowledge),
-    .acknowledge_error(acknowledge_error),
-    .acknowledge_rdata(acknowledge_rdata)
+    .aclk              (aclk),
+    .rst               (axi_rst),
+    .core_rst          (core_rst),
+    .core_reset_pending(core_reset_pending),
+    .s_axi_awaddr      (s_axi_awaddr),
+    .s_axi_awvalid     (s_axi_awvalid),
+    .s_axi_awready     (s_axi_awready),
+    .s_axi_wdata       (s_axi_wdata),
+    .s_axi_wstrb       (s_axi_wstrb),
+    .s_axi_wvalid      (s_axi_wvalid),
+    .s_axi_wready      (s_axi_wready),
+    .s_axi_bresp       (s_axi_bresp),
+    .s_axi_bvalid      (s_axi_bvalid),
+    .s_axi_bready      (s_axi_bready),
+    .s_axi_araddr      (s_axi_araddr),
+    .s_axi_arvalid     (s_axi_arvalid),
+    .s_axi_arready     (s_axi_arready),
+    .s_axi_rdata       (s_axi_rdata),
+    .s_axi_rresp       (s_axi_rresp),
+    .s_axi_rvalid      (s_axi_rvalid),
+    .s_axi_rready      (s_axi_rready),
+    .request           (request),
+    .request_write     (request_write),
+    .request_addr      (request_addr),
+    .request_wdata     (request_wdata),
+    .request_wstrb     (request_wstrb),
+    .acknowledge       (acknowledge),
+    .acknowledge_error (acknowledge_error),
+    .acknowledge_rdata (acknowledge_rdata)
   );
 
   pcl_csr #(

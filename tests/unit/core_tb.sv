@@ -100,7 +100,8 @@ module core_tb;
 
   // UNITS
   pcl_key_in u_key_in (
-    .clk(clk), .rst(rst), .scan_en(1'b0), .key_data(key_data), .key_valid(key_valid), .key_ready(key_ready),
+    .clk(clk), .rst(rst), .reset_pending(1'b0), .scan_en(1'b0), .key_data(key_data), .key_valid(key_valid),
+    .key_ready(key_ready),
     .hold(hold), .admit_valid(admit_valid), .admit_pair(admit_pair), .admit_key0(admit_key0),
     .admit_key1(admit_key1), .admit_tag0(admit_tag0), .admit_tag1(admit_tag1), .admit_fire(admit_fire)
   );
