@@ -9,7 +9,8 @@ XPROP_DB ?=
 
 CHECK_LIBERTY = $(filter-out $(MACRO_LIBS),$(SLOW_LIBS))
 
-.PHONY: checks check-scan check-xprop check-vt check-domain check-powerdown check-powerdown-rtl powerdown-sdf check-core
+.PHONY: checks check-scan check-xprop check-vt check-domain check-powerdown check-powerdown-rtl powerdown-sdf check-core \
+  check-assertions
 
 checks: check-scan check-xprop check-vt check-domain check-powerdown
 
@@ -70,6 +71,26 @@ check-core:
 	$(CORE_DIR)/obj/core_tb > $(CORE_DIR)/run.log 2>&1 || { tail -n 20 $(CORE_DIR)/run.log; exit 1; }
 	grep "^core_tb:\|^FIGURE\|^ERROR" $(CORE_DIR)/run.log | tail -n 30
 	@grep -q "^BENCH PASS" $(CORE_DIR)/run.log
+
+# TOP BENCH WITH ASSERTIONS
+# The sign-off runs build the top bench without assertions. This build turns
+# them on for the tests that reset the core, and any failed property stops
+# the run with an error.
+ASSERT_DIR = $(CHECKS_DIR)/assertions
+ASSERT_TESTS ?= short_reset reset_access core_reset
+
+check-assertions:
+	@mkdir -p $(ASSERT_DIR)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -j $(NUM_CORES) --top-module pcl_slice_tb -Mdir $(ASSERT_DIR)/obj -o bench -Itb tb/cells/asap7_cells.v \
+	  tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(RTL_FILES) tb/pcl_slice_tb.sv \
+	  > $(ASSERT_DIR)/build.log 2>&1 || { tail -n 20 $(ASSERT_DIR)/build.log; exit 1; }
+	@failed=0; for test in $(ASSERT_TESTS); do \
+	  log=$(ASSERT_DIR)/$$test.log; \
+	  if $(ASSERT_DIR)/obj/bench +test=$$test > $$log 2>&1 && grep -q "^BENCH PASS" $$log \
+	    && ! grep -q "Assertion failed" $$log; then echo "assertions: $$test passed"; \
+	  else echo "assertions: $$test FAILED"; grep -m 5 "Assertion failed\|BENCH FAIL" $$log; failed=1; fi; \
+	done; exit $$failed
 
 # CHECKS ON THE FINAL DATABASE
 FINAL_DB = $(RESULTS_DIR)/6_final.odb

@@ -369,6 +369,32 @@ module pcl_slice_tb;
                      word[23:16], word[24], word[25]);
   endfunction
 
+  // TRANSFERS WHILE THE CORE IS IN RESET
+  // With rst_n changed at a falling clk edge, the core is reset at the clk
+  // edges from the fifth after the fall to the fourth after the rise. No port
+  // may take a transfer at one of them.
+  function automatic bit core_in_reset_at(input longint edge_index);
+    if (reset_assert_cycle > reset_release_cycle)
+      return edge_index >= reset_assert_cycle + 5;
+    return edge_index >= reset_assert_cycle + 5 && edge_index <= reset_release_cycle + 4;
+  endfunction
+
+  function automatic bit core_running_at(input longint edge_index);
+    if (reset_assert_cycle > reset_release_cycle)
+      return reset_release_cycle >= 0 && edge_index < reset_assert_cycle + 5;
+    return edge_index > reset_release_cycle + 4;
+  endfunction
+
+  always @(posedge clk) begin : reset_key_monitor
+    if (core_in_reset_at(cycle + 1) && key_valid === 1'b1 && key_ready === 1'b1)
+      fail("the key port took a key at a clk edge at which the core is in reset");
+  end
+
+  always @(posedge aclk) begin : reset_axi_monitor
+    if (core_in_reset_at(cycle + 1) && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1))
+      fail("an AXI4-Lite ready is high at an aclk edge at which the core is in reset");
+  end
+
   always @(negedge clk) begin : port_monitor
     int index;
     logic [31:0] expected;
@@ -409,20 +435,22 @@ module pcl_slice_tb;
     end
 
     // RESET BEHAVIOUR AT THE PORTS
-    // The synchronizer takes two to three cycles and the port register one more.
+    // The synchronizer takes two to three cycles, the core reset acts two
+    // cycles after it and the port register follows one cycle later.
+    // key_ready already falls while the reset is pending.
     if (rst_n === 1'b0) begin
       if (cycle >= reset_assert_cycle + 4 && key_ready !== 1'b0)
         fail("key_ready is not low during the core reset");
-      if (cycle >= reset_assert_cycle + 4 && result_valid !== 1'b0)
+      if (cycle >= reset_assert_cycle + 6 && result_valid !== 1'b0)
         fail("result_valid is not low during the core reset");
     end else begin
-      if (cycle == reset_release_cycle + 4 && key_ready !== 1'b1)
-        fail("key_ready has not risen 4 cycles after rst_n rose");
-      if (cycle > reset_release_cycle + 4 && result_stalled
+      if (cycle == reset_release_cycle + 6 && key_ready !== 1'b1)
+        fail("key_ready has not risen 6 cycles after rst_n rose");
+      if (cycle > reset_release_cycle + 6 && result_stalled
           && (result_valid !== 1'b1 || result_data !== stalled_result))
         fail($sformatf("the result port changed %s to %s while result_ready was low", result_text(stalled_result),
                        result_valid === 1'b1 ? result_text(result_data) : "no result"));
-      if (cycle > reset_release_cycle + 4 && (key_ready === 1'bx || result_valid === 1'bx || w_pwr_req === 1'bx))
+      if (cycle > reset_release_cycle + 6 && (key_ready === 1'bx || result_valid === 1'bx || w_pwr_req === 1'bx))
         fail("key_ready, result_valid or w_pwr_req is unknown after reset");
     end
 
@@ -448,10 +476,10 @@ module pcl_slice_tb;
     // RESULT SINK
     result_ready = sink_on && chance(ready_percent);
 
-    // The ports are judged only while rst_n is high. Until the synchronized reset
-    // acts, the registers hold their power-up state.
-    key_fire = key_valid && key_ready === 1'b1 && rst_n === 1'b1;
-    result_fire = result_valid === 1'b1 && result_ready && rst_n === 1'b1;
+    // The ports are judged only at edges at which the core runs. Until the
+    // first reset acts, the registers hold their power-up state.
+    key_fire = key_valid && key_ready === 1'b1 && core_running_at(cycle + 1);
+    result_fire = result_valid === 1'b1 && result_ready && core_running_at(cycle + 1);
     result_seen = result_data;
     result_stalled = result_valid === 1'b1 && !result_ready;
     stalled_result = result_data;
@@ -1183,10 +1211,15 @@ module pcl_slice_tb;
   endtask
 
   // Releases rst_n at an aclk point, so that an AXI access can start in the same cycle.
+  // After a short pulse the core may not have entered reset yet. Its results
+  // until the first reset edge are still expected, and the port monitor
+  // counts a result taken at that edge at the next falling edge.
   task automatic core_reset_release();
     axi_align();
     rst_n = 1'b1;
     reset_release_cycle = cycle;
+    while (cycle < reset_assert_cycle + 6)
+      @(negedge clk);
     expect_index.delete();
     expect_cycle.delete();
     ctrl_shadow = 32'h2;
@@ -1472,6 +1505,78 @@ module pcl_slice_tb;
     wait_drain();
     if (phase_results < 1000)
       fail($sformatf("only %0d results came back around the core resets", phase_results));
+  endtask
+
+  // TEST: RESET_ACCESS
+  // A write or a read is offered from each aclk point after rst_n falls, for
+  // both phases of the fall against aclk. Each must wait for the end of the
+  // core reset, be answered OKAY and take effect. CTRL holds HOLD before the
+  // reset, so a read served before the reset would return it.
+  task automatic reset_access_trial(input int phase, input int points, input bit write);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
+    longint released;
+    value = 32'h0000_1234 + 32'(16 * phase + points);
+    write_ctrl_expect(W_ISO | HOLD, W_ISO | HOLD, "set HOLD ahead of the core reset");
+    axi_align();
+    repeat (phase) @(negedge clk);
+    core_reset_assert();
+    released = 0;
+    fork
+      begin
+        repeat (points) axi_point();
+        if (write)
+          axi_write(DATA_ADDRESS, value, 4'hF, response, aborted);
+        else
+          axi_read(CTRL_ADDRESS, data, response, aborted);
+        if (aborted || response !== OKAY)
+          fail($sformatf("%s offered %0d aclk points after rst_n fell (phase %0d) answered %s",
+                         write ? "DATA0 write" : "CTRL read", points, phase, response_name(response)));
+        if (released == 0 || axi_accept_cycle - 1 < released + 5)
+          fail($sformatf("%s offered %0d aclk points after rst_n fell (phase %0d) was taken before the core left reset",
+                         write ? "DATA0 write" : "CTRL read", points, phase));
+        if (!write && data !== 32'h2)
+          fail($sformatf("CTRL read offered %0d aclk points after rst_n fell (phase %0d) returned %08h, expected 00000002",
+                         points, phase, data));
+      end
+      begin
+        repeat (12) @(negedge clk);
+        core_reset_release();
+        released = cycle;
+      end
+    join
+    if (write)
+      check_register(DATA_ADDRESS, value);
+    check_register(CTRL_ADDRESS, 32'h2);
+  endtask
+
+  task automatic test_reset_access();
+    read_case("ref", 1'b0);
+    start_run();
+    for (int phase = 0; phase < 2; phase++)
+      for (int points = 0; points < 12; points++)
+        for (int write = 0; write < 2; write++)
+          reset_access_trial(phase, points, write == 1);
+  endtask
+
+  // TEST: SHORT_RESET
+  // Core resets of the shortest legal length, 4 and 5 cycles, fall into
+  // full-rate traffic on pipe A at every offset against aclk. Run with the
+  // design's assertions on.
+  task automatic test_short_reset();
+    read_case("ref", 1'b0);
+    start_run();
+    load_image(1'b0, 1'b1, 1'b0);
+    start_traffic(1 << 30, 0, 100);
+    wait_results(200);
+    for (int trial = 0; trial < 40; trial++) begin
+      repeat (trial % 7) @(negedge clk);
+      core_reset_pulse(4 + trial % 2);
+      wait_results(phase_results + 60);
+    end
+    stop_traffic();
   endtask
 
   // TEST: AXI_RESET
@@ -2076,6 +2181,8 @@ module pcl_slice_tb;
       "w_off": test_w_off();
       "random": test_random();
       "core_reset": test_core_reset();
+      "reset_access": test_reset_access();
+      "short_reset": test_short_reset();
       "axi_reset": test_axi_reset();
       "w_power": test_w_power();
       "w_ack_loss": test_w_ack_loss();
