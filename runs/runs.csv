@@ -142,3 +142,6 @@ powerdown-sdf-fast-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation 
 powerdown-sdf-slow-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist with the slow corner's SDF (maximum delays) and the clocks stretched ten times: fails in phase 1 with wrong results from the first lookups after the load (cause not found),func,,,,,,,
 powerdown-sdf-slow-min-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist with the slow corner's SDF (minimum delays) and the clocks stretched ten times: fails in phase 1 like powerdown-sdf-slow-slew-d70a (result 0 wrong in cycle 59855),func,,,,,,,
 powerdown-sdf-fast-stretched-slew-d70a,powerdown_final,2327c74,14,1,power-down simulation of final-slew-d70a's netlist with the fast corner's SDF and the clocks stretched ten times cut at phase 1: fails right after the load with key_ready unknown; the same SDF at the normal clock passes,func,,,,,,,
+assertions-before-reset-fix,reset_ports,2f92de8,14,6,make check-assertions with the bench of 23bedaa on the RTL of 2f92de8: short_reset stops at g_loop_check; reset_access and core_reset fail,func,,,,,,,
+assertions-reset-fix,reset_ports,e9061db,14,6,make check-assertions: short_reset; reset_access and core_reset pass with assertions on,func,,,,,,,
+bench-reset-fix,reset_ports,e9061db,14,8,signoff run --only bench: 17 of 17 items; 13 runs in 49 s; 2.500 and 5.000 cycles a packet; check-core; check-powerdown-rtl and xprop pass,func,,,,,,,
