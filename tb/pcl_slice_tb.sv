@@ -1691,8 +1691,8 @@ module pcl_slice_tb;
   endtask
 
   // The bench raises w_pwr_ack itself after the negedge of cycle risen and offers a CTRL write that clears W_ISO
-  // delay cycles later. W_ACK is high at the earliest after edge risen + 2, and W leaves reset 4 cycles after
-  // that, so a write must be ignored unless its response came after edge risen + 6.
+  // delay cycles later, or before it when delay is negative. W_ACK is high at the earliest after edge risen + 2, and
+  // W leaves reset 4 cycles after that, so a write must be ignored unless its response came after edge risen + 6.
   task automatic reset_release_trial(input int skew, input int delay);
     logic [31:0] data;
     longint risen;
@@ -1702,10 +1702,17 @@ module pcl_slice_tb;
     write_ctrl_expect(W_ISO | W_PWR_REQ, W_ISO | W_PWR_REQ, "request power");
     axi_align();
     repeat (2 + skew) @(negedge clk);
-    regulator_good = 1'b1;
-    risen = cycle;
-    repeat (delay) @(negedge clk);
-    write_register(CTRL_ADDRESS, W_PWR_REQ, OKAY);
+    fork
+      begin
+        repeat (delay < 0 ? -delay : 0) @(negedge clk);
+        regulator_good = 1'b1;
+        risen = cycle;
+      end
+      begin
+        repeat (delay > 0 ? delay : 0) @(negedge clk);
+        write_register(CTRL_ADDRESS, W_PWR_REQ, OKAY);
+      end
+    join
     read_register(CTRL_ADDRESS, data);
     if ((data & W_ISO) == 0 && response_cycle <= risen + 6)
       fail($sformatf("W_ISO cleared by a write answered %0d cycles after w_pwr_ack rose, before W left reset",
@@ -1760,8 +1767,8 @@ module pcl_slice_tb;
       check_register(DATA_ADDRESS + 16'(4 * i), pattern[32 * i +: 32]);
 
     // RESET OF W AFTER THE ACKNOWLEDGE
-    for (int trial = 0; trial < 12; trial++)
-      reset_release_trial(trial % 2, trial / 2);
+    for (int trial = 0; trial < 16; trial++)
+      reset_release_trial(trial % 2, trial / 2 - 2);
 
     // POWER UP AND RELOAD IN TRAFFIC
     write_ctrl_expect(W_PWR_REQ, W_PWR_REQ, "clear W_ISO");
