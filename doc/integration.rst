@@ -10,9 +10,12 @@ from final-slew-d70a, the database of RTL 2327c74 that was routed in
 route-d70a, repaired in two ECO rounds, filled and streamed. The first round
 repaired setup, hold and slew on the extraction, and the second
 (``make eco-slew``) split two scan-enable nets that the routes had made slow,
-as the run record "Layout of the current RTL" (section "ECO slew round")
-describes. The hand-off views were written from the same database (run
-handoff-slew-d70a).
+as the run record "Layout of the current RTL (cts-d70a to route-d70a)"
+(section "ECO slew round") describes. The hand-off views were written from the
+same database (run handoff-slew-d70a). RTL 2327c74 differs from the present
+RTL in its core reset and AXI4-Lite slave (see Resets), and no layout of the
+present RTL has been completed. Every layout figure in this note therefore
+belongs to final-slew-d70a and not to a layout of the present RTL.
 
 The sign-off command, run with the release bars, passed 29 checks with
 nothing pending on final-slew-d70a (run signoff-release-d70a), in the modes
@@ -165,18 +168,19 @@ Power sequencing of VDD_W
 The slice asks for ``VDD_W`` with ``w_pwr_req`` and learns that it is good from
 ``w_pwr_ack``. The regulator must keep ``VDD_W`` up while ``w_pwr_req`` is
 high, raise ``w_pwr_ack`` only once the rail is within its range, and lower it
-when the rail leaves that range. ``w_pwr_req`` comes from a ``clk`` register,
-ORed with ``scan_en``. ``w_pwr_ack`` may change at any time and enters a
-two-flop synchronizer on ``clk``.
+when the rail leaves that range. Once it falls, ``w_pwr_ack`` must stay low for
+at least 2 ``clk`` cycles, or the loss may not be seen. ``w_pwr_req`` comes
+from a ``clk`` register, ORed with ``scan_en``. ``w_pwr_ack`` may change at any
+time and enters a two-flop synchronizer on ``clk``.
 
 Software runs the sequence through the CTRL bits ``W_EN``, ``W_ISO`` and
 ``W_PWR_REQ``, as the interface specification (Power sequencing of pipe W)
 sets out.
 
 #. Power down. Clear ``W_EN`` and wait for ``W_IDLE``. Set ``W_ISO``, which
-   closes the clamps, then clear ``W_PWR_REQ``. ``w_pwr_req`` falls, and once
-   ``w_pwr_ack`` falls the block holds pipe W in reset and stops its clock.
-   The regulator may then remove ``VDD_W``.
+   closes the clamps, then clear ``W_PWR_REQ``. ``w_pwr_req`` falls. Pipe W
+   is then held in reset, and its clock stops when ``W_ACK`` falls. The
+   regulator may then remove ``VDD_W``.
 #. Power up. Set ``W_PWR_REQ`` with ``W_ISO`` still set. ``w_pwr_req``
    rises, and the regulator raises ``w_pwr_ack`` once the rail is good. Pipe
    W's clock then runs and pipe W leaves reset 4 cycles later.
@@ -267,7 +271,10 @@ Resets
 
 ``rst_n`` resets the core on ``clk`` and ``aresetn`` the AXI4-Lite slave on
 ``aclk``. Both are active low, asserted and released without a clock, and
-each passes a two-flop synchronizer in its own domain. Every flop resets
+each passes a two-flop synchronizer in its own domain. The core reset acts two
+``clk`` cycles after its synchronizer, so the core enters and leaves reset four
+to five ``clk`` cycles after ``rst_n`` changes, and the AXI4-Lite slave two to
+three ``aclk`` cycles after ``aresetn`` changes. Every flop resets
 synchronously, so both clocks must run while a reset is asserted. ``rst_n``
 must stay low for at least 4 ``clk`` cycles and ``aresetn`` for at least 4
 ``aclk`` cycles.
@@ -278,15 +285,17 @@ A reset of one domain alone acts as follows.
   reorder buffer, the scheduler and the CSRs. It holds ``key_ready`` and
   ``result_valid`` low, drops the keys in the block and the results not yet
   taken, and keeps the rules in pipe A. ``W_PWR_REQ`` clears, so ``w_pwr_req``
-  falls and ``VDD_W`` is released. The AXI4-Lite port takes no new
-  transaction and answers SLVERR to the one that the reset cut off.
+  falls and ``VDD_W`` is released. The AXI4-Lite port starts no transaction
+  from the time the reset leaves its synchronizer until the core has left
+  reset, and answers SLVERR to the one that the reset cut off.
 - AXI4-Lite reset (``aresetn`` alone) clears the AXI4-Lite slave only. The
   port takes no transaction while it lasts and drops the response of the one
   in progress. Lookups and the CSRs go on.
 
-No port accepts a transfer while the logic behind it is in reset. A key or an
-AXI4-Lite access offered in the first cycle after a reset ends waits until it
-is taken and is then served normally.
+No port takes a transfer at an edge at which the logic behind it is in reset.
+A key or an AXI4-Lite access offered during a reset or in the first cycle
+after it waits until it is taken and is then served normally. The interface
+specification (Resets) gives the cycles.
 
 Port timing
 -----------
@@ -466,8 +475,9 @@ written in an OpenROAD session of its own with one corner loaded.
      - the sign-off's timing checks in signoff-release-d70a
    * - ``upf/pcl_slice.upf``
      - the two domains and the isolation
-     - the power-down simulation at zero delay of ``make final-checks`` on
-       final-slew-d70a (checks-final-slew-d70a)
+     - ``make check-upf``, which reads the UPF and the synthesized netlist and
+       fails unless the isolation strategy names every clamp gate of
+       ``u_w_clamp`` that guards a pipe W output
    * - ``pins/pcl_slice_pins.txt``, ``pins/pin_order.txt``
      - every signal pin with its edge, index, layer and centre, and the order
        file
@@ -520,6 +530,9 @@ Known limits
   view does not show.
 - There is no view for the shift mode. The top times scan shift at 10 ns on
   the block's netlist and SPEF, or leaves it to the block's own sign-off.
+- To time shift with the block's shift SDC, also hold the clock gates' SE pins
+  at 0 by case analysis, as the block's flow does. OpenSTA with the kit's
+  Liberty passes no clock through a clock gate whose SE is held at 1.
 - The macros have a typical view only, which every corner reads, so every
   figure that rests on their timing is an estimate.
 - The timing views carry no supply pins, and their area is that of the cells

@@ -442,11 +442,13 @@ Results leave in the order in which the keys were taken, whatever the
 divergence of pairs and the pipes that served them.
 
 Consecutive keys are paired. A pair enters the pool when a free context, two
-free reorder-buffer entries and both keys are there, and ``HOLD`` is clear. A
-lone key enters alone when no key has been taken in the last 8 cycles, and it
-also needs two free reorder-buffer entries. The pool holds at most
-``2 x CONTEXTS`` packets and the reorder buffer 64 results. ``key_ready`` is
-low while the pairing buffer holds two keys, and while the core is in reset.
+free reorder-buffer entries and both keys are there, and ``HOLD`` is clear. It
+enters at the first ``clk`` edge at which all of these hold, which is at the
+earliest the edge after its second key was taken. A lone key enters alone when
+no key has been taken in the last 8 cycles, and it also needs two free
+reorder-buffer entries. The pool holds at most ``2 x CONTEXTS`` packets and the
+reorder buffer 64 results. ``key_ready`` is low while the pairing buffer holds
+two keys, and around a core reset (see Resets).
 
 Sustained throughput with both pipes enabled and the reference rule set (depth
 6, four rules per leaf, coalesced pairs) is one result every 2.5 cycles, and
@@ -457,9 +459,10 @@ AXI4-Lite port
 
 The port serves one access at a time, and takes the next one only after the
 response of the previous one has been taken and the block has finished it. A
-write is taken once both its address and its data are there. A register write
-has acted by the time its response is given, on pipe W's control as well.
-Responses are OKAY (0) or SLVERR (2).
+write is taken once both its address and its data are there. An access offered
+at the idle port is taken at the second ``aclk`` edge after the one at which it
+is first seen. A register write has acted by the time its response is given, on
+pipe W's control as well. Responses are OKAY (0) or SLVERR (2).
 
 A write with ``s_axi_wstrb`` other than ``1111``, an access to an address that
 is not in the map or not a multiple of 4, and a write to a read-only register
@@ -498,7 +501,9 @@ the values written to them are ignored.
        - [1] ``W_IDLE``, no fetch, load or readback in pipe W
        - [2] ``W_ACK``, ``w_pwr_ack`` after its two-flop synchronizer
        - [3] ``W_LOST``, sticky, VDD_W was lost while requested
-       - [4] ``W_RESET``, pipe W is held in reset
+       - [4] ``W_RESET``, pipe W is held in reset, from one cycle after
+         ``W_PWR_REQ`` clears or ``W_ACK`` falls until 4 cycles after both are
+         set
    * - 0x008
      - LOST_CLEAR
      - WO, reads 0
@@ -552,7 +557,7 @@ Pipe W and its six memories lie on VDD_W, which the board regulator switches
 at ``w_pwr_req``. Normal steps:
 
 #. Power down: clear ``W_EN`` and wait for ``W_IDLE``. Set ``W_ISO``, then
-   clear ``W_PWR_REQ``. Pipe W is then held in reset and its clock stops when
+   clear ``W_PWR_REQ``. Pipe W is then held in reset, and its clock stops when
    ``W_ACK`` falls.
 #. Power up: set ``W_PWR_REQ`` (``W_ISO`` still set). When ``W_ACK`` is
    high, pipe W's clock runs and pipe W leaves reset 4 cycles later, which
@@ -584,23 +589,30 @@ pipe A gives.
 Resets
 ------
 
-Both resets are asserted and released asynchronously at the pins and act after
-a two-flop synchronizer in their own clock domain, so the block enters and
-leaves each reset two to three cycles of that clock after the pin changes.
-``rst_n`` must stay low for at least 4 ``clk`` cycles and ``aresetn`` for at
-least 4 ``aclk`` cycles, with both clocks running.
+Both resets are asserted and released asynchronously at the pins and pass a
+two-flop synchronizer in their own clock domain, which takes two to three
+cycles of that clock. The AXI4-Lite port enters and leaves its reset at the
+output of its synchronizer. The core reset is pending from the output of its
+synchronizer and acts two ``clk`` cycles later, so the core enters and leaves
+reset four to five ``clk`` cycles after ``rst_n`` changes. ``rst_n`` must stay
+low for at least 4 ``clk`` cycles and ``aresetn`` for at least 4 ``aclk``
+cycles, with both clocks running.
 
 Core reset (``rst_n`` alone):
 
 - clears the pool, the pairing buffer, the reorder buffer, the scheduler and
   every register, so CTRL reads 0x0000_0002 and ``W_LOST`` is 0,
-- holds ``key_ready`` and ``result_valid`` low, and drops the keys in the
-  block and the results not yet taken,
+- holds ``key_ready`` low from the cycle after the reset becomes pending, and
+  ``result_valid`` low while the core is in reset,
+- drops the keys in the block and the results not yet taken,
 - keeps the rules in pipe A, and removes VDD_W, since ``W_PWR_REQ`` clears,
-- makes the AXI4-Lite port take no new access.
+- makes the AXI4-Lite port start no access while the reset is pending or the
+  core is in reset.
 
-Once the core leaves reset, ``key_ready`` rises in the next cycle and the
-AXI4-Lite port takes accesses again.
+No port takes a transfer at a ``clk`` edge at which the core is in reset. A
+result that is still offered at the first such edge is dropped. Once the core
+leaves reset, ``key_ready`` rises in the next cycle, five to six cycles after
+``rst_n`` rises, and the AXI4-Lite port takes accesses again.
 
 AXI4-Lite reset (``aresetn`` alone):
 
@@ -762,7 +774,9 @@ Resets against accesses
        may still have written its word, so software writes it again.
    * - An AXI4-Lite reset and a register write in progress
      - The block has either done the write or discards it, never part of it.
-       The response is dropped.
+       The response is dropped. A write whose address and data are both
+       offered at the idle port counts as in progress, even when the reset
+       comes before it is taken.
    * - An AXI4-Lite reset and a load command
      - The command completes in its pipe, a readback still updates DATA0 to
        DATA3, and the response is dropped. The block takes no new access until
@@ -774,7 +788,10 @@ Resets against accesses
        reset clears only the port.
    * - A key or an access offered during a reset or in the first cycle after
        it
-     - It waits until it is taken and is then served normally.
+     - It waits until it is taken and is then served normally. An access
+       offered after ``rst_n`` fell is taken only after the core has left
+       reset. A key taken before ``key_ready`` fell is dropped by the core
+       reset.
 
 Scan
 ----

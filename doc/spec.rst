@@ -211,11 +211,15 @@ launches at 943 ps, in the middle of the ``aclk`` period, and would leave
 1,886 - 940 - 30 - 943 = -27 ps of the AXI4-Lite port budget.
 
 All flops reset synchronously, because the ASAP7 scan flop has no reset pin, so
-both clocks must run during a reset. ``rst_n`` passes the two-flop reset
-synchronizer ``u_core_reset_sync`` (giving ``core_rst``) and ``aresetn`` passes
-``u_axi_reset_sync`` (giving ``axi_rst``). ``w_pwr_ack`` passes a two-flop
-synchronizer in ``pcl_pwr_ctrl``. ``pcl_axi_slave`` registers ``core_rst`` on
-``aclk``, which is a synchronous path.
+both clocks must run during a reset. ``aresetn`` passes the two-flop reset
+synchronizer ``u_axi_reset_sync`` (giving ``axi_rst``). ``rst_n`` passes
+``u_core_reset_sync``, whose output gives ``core_reset_pending`` while the
+synchronized pin is low. ``core_rst`` is ``core_reset_pending`` delayed by two
+more ``clk`` flops (``core_reset_delay``), so the ports can refuse a transfer
+at every edge at which the core is in reset. ``w_pwr_ack`` passes a two-flop
+synchronizer in ``pcl_pwr_ctrl``. ``pcl_axi_slave`` reads
+``core_reset_pending`` and registers ``core_rst`` on ``aclk``
+(``core_reset_seen``), both synchronous paths.
 
 A reset of one domain alone is seen at the ports as the interface
 specification (Resets) gives. Inside the block it acts as follows.
@@ -223,10 +227,12 @@ specification (Resets) gives. Inside the block it acts as follows.
 - A core reset clears the contexts, the pairing buffer, the reorder buffer, the
   scheduler and the CSRs, which sets ``W_ISO`` and clears ``W_PWR_REQ``, so
   ``VDD_W`` is released.
-- While the core is in reset, ``pcl_axi_slave`` takes no new request, and it
-  answers SLVERR to a request that the core reset cut off. Gating the handshake
-  in the ``aclk`` domain alone could accept a write in the same edge as the CSR
-  reset and lose it.
+- ``pcl_key_in`` clears ``key_ready`` from the cycle after
+  ``core_reset_pending`` rises, and ``pcl_axi_slave`` starts no access while
+  the reset is pending or seen (see Control units). It answers SLVERR to a
+  request that the core reset cut off. Gating the handshake on
+  ``core_reset_seen`` alone would let a write be taken in the same edge as the
+  CSR reset and lost.
 - An AXI reset clears ``pcl_axi_slave`` only. ``pcl_csr`` keeps a busy flag
   that it does not clear, discards the result of a withdrawn request and takes
   no new request until the flag clears, so a read just after the reset never
@@ -242,8 +248,8 @@ which ``pcl_pwr_ctrl`` holds with the sticky ``W_LOST``, by the steps and
 interlocks of the interface specification (Power sequencing of pipe W).
 
 - After ``W_EN`` clears, W drains within one pass of the loop (``W_IDLE``).
-  With the request clear, ``pcl_pwr_ctrl`` holds W in reset and stops ``w_clk``
-  once the acknowledge falls.
+  With the request clear, ``pcl_pwr_ctrl`` holds W in reset, and it stops
+  ``w_clk`` once the acknowledge falls.
 - At power-up ``w_clk`` runs with ``w_rst`` held for at least four cycles,
   because W's flops reset synchronously.
 - Software clears ``W_ISO`` before it reloads W, because a readback needs open
@@ -691,7 +697,32 @@ Signal                    Dir Width Use
 ``empty``, ``w_idle``     in  1     from ``pcl_sched``, for STATUS
 ========================= === ===== ============================================
 
+``pcl_axi_slave`` has four states:
+
+- IDLE moves to CHECK when an access waits, ``acknowledge`` is low and neither
+  ``core_reset_pending`` nor ``core_reset_seen`` is high.
+- CHECK raises the readies and ``request`` and moves to WAIT if that still
+  holds, and otherwise returns to IDLE.
+- WAIT ends on ``acknowledge``, or on ``core_reset_seen`` with SLVERR.
+- RESPOND holds the response until it is taken.
+
+The cycle in CHECK lets a core reset whose pin fell up to one ``clk`` cycle
+before the access was offered become pending before the readies rise. The core
+reset acts two ``clk`` cycles after it is pending, so no handshake falls on an
+edge at which the core is in reset.
+
 ``pcl_pwr_ctrl`` holds ``W_EN``, ``W_ISO``, ``W_PWR_REQ`` and ``W_LOST``, takes
 CTRL and LOST_CLEAR writes from ``pcl_csr``, and drives ``w_enable`` and
 ``w_loss`` to ``pcl_sched``, ``clamp_enable`` to ``pcl_w_clamp``, ``w_clk`` and
 ``w_rst`` to pipe W, and ``w_pwr_req`` to the port.
+
+Assertions
+~~~~~~~~~~
+
+``pcl_sched`` holds assertions on its loop, its contexts and the loss of
+``VDD_W``, which are checked only in a build with assertions on (see the
+Tonasket-PCL testbench, Assertions). Those of ``g_loop_check`` state that a
+record reaches WB five cycles after its arbitration, and that only a loss of
+``VDD_W`` or a core reset in between drops it. ``disable iff`` covers only the
+cycles of the reset itself, and ``$past(..., 5)`` reaches across a short
+reset, so these properties name the core reset among the causes themselves.

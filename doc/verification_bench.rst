@@ -40,10 +40,14 @@ key. Some runs let the source wrap around the key file to keep traffic going,
 which changes no check, since a key's expected result does not depend on the
 keys around it.
 
-Transfers count only while ``rst_n`` is high, because the registers hold
-their power-up state until the synchronized reset acts, and the sign-off's
-gate-level runs start from random and all-ones states. Counted from the first
-cycle, every such run failed on a result in the second cycle of reset.
+Transfers count only at the ``clk`` edges at which the core runs. With
+``rst_n`` changed at a falling edge, these are the edges from the fifth after
+``rst_n`` rose until the fourth after it fell. Before the first reset acts the
+registers hold their power-up state, and the sign-off's gate-level runs start
+from random and all-ones states. Counted from the first cycle, every such run
+failed on a result in the second cycle of reset. After a short pulse the core
+may not have entered reset when ``rst_n`` rises again, so the bench keeps
+expecting results until the core's first reset edge.
 
 AXI4-Lite master
 ~~~~~~~~~~~~~~~~
@@ -94,9 +98,12 @@ Checks in every run
    * - result port held
      - ``result_valid`` or ``result_data`` changes while ``result_ready`` is low
    * - core reset at the ports
-     - ``key_ready`` or ``result_valid`` high from the fourth ``clk`` cycle
-       after ``rst_n`` falls until it rises, or ``key_ready`` still low in the
-       fourth cycle after ``rst_n`` rises
+     - ``key_ready`` high from the fourth ``clk`` cycle after ``rst_n`` falls
+       until it rises, ``result_valid`` high from the sixth, or ``key_ready``
+       still low in the sixth cycle after ``rst_n`` rises
+   * - transfers in core reset
+     - a key taken, or an AXI4-Lite ready high, at an edge at which the core is
+       in reset
    * - unknown outputs
      - ``key_ready``, ``result_valid`` or ``w_pwr_req`` unknown after reset
    * - AXI4-Lite handshake
@@ -118,7 +125,7 @@ Checks in every run
 Runs
 ----
 
-``design.json`` lists the eleven runs with the plusargs below, and ``signoff``
+``design.json`` lists the thirteen runs with the plusargs below, and ``signoff``
 adds ``+period_ns`` last. Findings are those of the Tonasket-PCL design
 review.
 
@@ -166,6 +173,22 @@ review.
      - the cut-off readback answers SLVERR, the first read answers OKAY with
        0x0000_0002, each cut-off access answers OKAY or SLVERR (with data 0),
        the held write is taken after the reset, and pipe A's rules survive
+   * - ``+test=reset_access``
+     - Sets ``HOLD`` and holds ``rst_n`` low for 12 or 13 cycles. A DATA0
+       write or a CTRL read is offered from each of the first 12 ``aclk``
+       points after ``rst_n`` falls, at both phases of the fall against
+       ``aclk``, 48 trials in all.
+     - DR-10
+     - every access is taken after the core has left reset and answers OKAY,
+       the read returns 0x0000_0002 (a read served before the reset would
+       show ``HOLD``), and DATA0 holds the written value
+   * - ``+test=short_reset``
+     - Runs ``ref`` on pipe A at full rate and drops 40 core resets of 4 and 5
+       cycles into the traffic, 0 to 6 cycles after a result, with 60 results
+       after each.
+     -
+     - results match between the resets, and no assertion fails in
+       ``make check-assertions`` (see Assertions)
    * - ``+test=axi_reset``
      - Runs ``ref`` on pipe A with gaps and back-pressure. It pulses
        ``aresetn`` for 4 or 5 ``aclk`` cycles, 0 to 2 cycles after a readback
@@ -241,12 +264,13 @@ edges n and n + 1, ``W_ACK`` is high at the earliest after edge n + 2 and
 ``W_ISO`` is ignored while ``W_RESET`` is high, and we take a write to act no
 later than the edge that raises its response, so a write whose response rose at
 edge n + 6 or earlier must leave ``W_ISO`` set. The ``w_power`` run raises the
-pin itself in twelve power-ups, at both phases of ``aclk``, and offers the
-write 0 to 5 cycles later. Whether an early W is caught depends on how long
-before its response a write acts. With the present RTL, a W released two cycles
-early clears ``W_ISO`` with a response at edge n + 6 in one of the twelve
-power-ups. A STATUS read of ``W_RESET`` cannot show this, since the RTL samples
-it two cycles before the response.
+pin itself in sixteen power-ups, at both phases of ``aclk``, and offers the
+write from 2 cycles before the rise to 5 cycles after it. Whether an early W is
+caught depends on how long before its response a write acts, and the write
+offered ahead of the rise covers the cycle that an access waits in the
+AXI4-Lite slave's CHECK state. A W released two cycles early, built into a copy
+of ``pcl_pwr_ctrl``, fails this run. A STATUS read of ``W_RESET`` cannot show
+this, since the RTL samples it two cycles before the response.
 
 Arbitration of the AXI4-Lite port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,6 +353,15 @@ The loop is exactly 6 cycles, so the latency less 6 times the key's count in
 fetches. The check fails when that difference changes or when fewer than two
 fetch counts were seen.
 
+Assertions
+----------
+
+The sign-off runs build the bench without assertions. ``make check-assertions``
+builds it with Verilator's ``--assert`` and runs ``short_reset``,
+``reset_access`` and ``core_reset``. It fails when a run does not end with
+``BENCH PASS`` or reports a failed assertion. CI runs it as step
+``assertions``.
+
 Simulator hazard
 ----------------
 
@@ -365,8 +398,8 @@ Limits
 - Words that the bench never wrote count as zero in its image. No case lets a
   walk reach such a word, and ``load.hex`` holds every word that a walk reads.
 
-The eleven runs simulate about 780 us together. Their CPU time depends on the
-load of the host, from 33 s to 48 s in our runs.
+The thirteen runs simulate about 975 us together. Their CPU time depends on
+the load of the host, and was 43 s in our last run.
 
 Lookup-core bench
 -----------------

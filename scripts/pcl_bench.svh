@@ -111,9 +111,9 @@
   endfunction
 
   // CONTROL OUTPUTS
-  // Checked from the fourth aclk cycle of reset on, since each reset acts
-  // two to three cycles after its pin, at the point where the bench samples
-  // them. Response fields are checked while they are valid.
+  // Checked from the fourth aclk cycle of reset on, since the core reset acts
+  // four to five clk cycles after its pin and the AXI4-Lite reset two to three
+  // aclk cycles after its pin. Response fields are checked while they are valid.
   logic check_outputs = 1'b0;
 
   always @(negedge clk)
