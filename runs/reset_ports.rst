@@ -89,6 +89,18 @@ with 2.500 and 5.000 cycles a packet (bench-reset-fix). The lookup-core bench
 phases, 1,100 results in 222,352 cycles, 264 s) and the X-propagation run
 (46,300 cycles, 400 results) passed too.
 
+A run weakened by the added cycle
+---------------------------------
+
+With a copy of ``pcl_pwr_ctrl`` that lets pipe W leave reset two cycles
+early, ``w_power`` failed on RTL 2327c74 and passed on e9061db. Its CTRL write
+that clears ``W_ISO`` was offered 0 to 5 cycles after ``w_pwr_ack`` rose, and
+with the access's cycle in CHECK every response came after W had left reset
+even when W left early. The run now offers the write from 2 cycles before the
+rise to 5 after it, in 16 power-ups (d0cb0a1). With that bench the faulty copy
+fails with "W_ISO cleared by a write answered 6 cycles after w_pwr_ack rose,
+before W left reset", and the RTL of e9061db passes (w-power-early-release).
+
 Not done
 --------
 

@@ -145,3 +145,4 @@ powerdown-sdf-fast-stretched-slew-d70a,powerdown_final,2327c74,14,1,power-down s
 assertions-before-reset-fix,reset_ports,2f92de8,14,6,make check-assertions with the bench of 23bedaa on the RTL of 2f92de8: short_reset stops at g_loop_check; reset_access and core_reset fail,func,,,,,,,
 assertions-reset-fix,reset_ports,e9061db,14,6,make check-assertions: short_reset; reset_access and core_reset pass with assertions on,func,,,,,,,
 bench-reset-fix,reset_ports,e9061db,14,8,signoff run --only bench: 17 of 17 items; 13 runs in 49 s; 2.500 and 5.000 cycles a packet; check-core; check-powerdown-rtl and xprop pass,func,,,,,,,
+w-power-early-release,reset_ports,e9061db,14,6,bench run w_power of d0cb0a1 on a copy of pcl_pwr_ctrl releasing pipe W two cycles early: fails (W_ISO cleared by a write answered 6 cycles after w_pwr_ack rose); passes on the RTL itself,func,,,,,,,
