@@ -194,7 +194,7 @@ of the rail: it closes the clamps, sets ``W_LOST``, repeats the affected walks
 on pipe A and holds pipe W in reset until the acknowledge returns. No result
 is lost in any of these cases.
 
-Every signal from pipe W into ``PD_AON`` passes an AND or OR clamp of kit
+Every signal from pipe W into ``PD_AON`` passes an AND clamp of kit
 gates (``u_w_clamp``), which holds it at the value that reads as idle. The
 clamps are placed in ``PD_AON``, most of them just outside the west edge of
 ``PD_W``. They are closed while ``W_ISO`` is set and ``scan_en`` is low.

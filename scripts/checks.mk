@@ -10,7 +10,7 @@ XPROP_DB ?=
 CHECK_LIBERTY = $(filter-out $(MACRO_LIBS),$(SLOW_LIBS))
 
 .PHONY: checks check-scan check-xprop check-vt check-domain check-powerdown check-powerdown-rtl powerdown-sdf check-core \
-  check-assertions
+  check-assertions check-upf
 
 checks: check-scan check-xprop check-vt check-domain check-powerdown
 
@@ -90,6 +90,19 @@ check-assertions:
 	  if $(ASSERT_DIR)/obj/bench +test=$$test > $$log 2>&1 && grep -q "^BENCH PASS" $$log \
 	    && ! grep -q "Assertion failed" $$log; then echo "assertions: $$test passed"; \
 	  else echo "assertions: $$test FAILED"; grep -m 5 "Assertion failed\|BENCH FAIL" $$log; failed=1; fi; \
+	done; exit $$failed
+
+# ISOLATION STRATEGY
+# Every UPF under tests/cases/upf holds one fault, and the check must reject
+# each of them.
+UPF_FAULT_CASES = $(wildcard tests/cases/upf/*.upf)
+
+check-upf: $(RESULTS_DIR)/1_synth.v
+	python3 scripts/check_upf.py upf/$(DESIGN_NAME).upf --netlist $<
+	@test -n "$(UPF_FAULT_CASES)" || { echo "check-upf: no case under tests/cases/upf"; exit 1; }
+	@failed=0; for case in $(UPF_FAULT_CASES); do \
+	  if python3 scripts/check_upf.py $$case --netlist $<; then echo "check-upf: $$case was accepted"; failed=1; \
+	  else echo "check-upf: $$case rejected"; fi; \
 	done; exit $$failed
 
 # CHECKS ON THE FINAL DATABASE
