@@ -61,8 +61,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=core_reset",
-      "+test=reset_access",
-      "+test=short_reset",
+      "+test=reset_ports",
       "+test=axi_reset",
       "+test=w_power",
       "+test=w_ack_loss",

@@ -125,7 +125,7 @@ Checks in every run
 Runs
 ----
 
-``design.json`` lists the thirteen runs with the plusargs below, and ``signoff``
+``design.json`` lists the twelve runs with the plusargs below, and ``signoff``
 adds ``+period_ns`` last. Findings are those of the Tonasket-PCL design
 review.
 
@@ -173,22 +173,20 @@ review.
      - the cut-off readback answers SLVERR, the first read answers OKAY with
        0x0000_0002, each cut-off access answers OKAY or SLVERR (with data 0),
        the held write is taken after the reset, and pipe A's rules survive
-   * - ``+test=reset_access``
-     - Sets ``HOLD`` and holds ``rst_n`` low for 12 or 13 cycles. A DATA0
-       write or a CTRL read is offered from each of the first 12 ``aclk``
-       points after ``rst_n`` falls, at both phases of the fall against
-       ``aclk``, 48 trials in all.
+   * - ``+test=reset_ports``
+     - Runs the tests ``reset_access`` and ``short_reset`` in turn. The first
+       sets ``HOLD`` and holds ``rst_n`` low for 12 or 13 cycles, while a
+       DATA0 write or a CTRL read is offered from each of the first 12
+       ``aclk`` points after ``rst_n`` falls, at both phases of the fall
+       against ``aclk``, 48 trials in all. The second runs ``ref`` on pipe A
+       at full rate and drops 40 core resets of 4 and 5 cycles into the
+       traffic, 0 to 6 cycles after a result, with 60 results after each.
      - DR-10
      - every access is taken after the core has left reset and answers OKAY,
        the read returns 0x0000_0002 (a read served before the reset would
-       show ``HOLD``), and DATA0 holds the written value
-   * - ``+test=short_reset``
-     - Runs ``ref`` on pipe A at full rate and drops 40 core resets of 4 and 5
-       cycles into the traffic, 0 to 6 cycles after a result, with 60 results
-       after each.
-     -
-     - results match between the resets, and no assertion fails in
-       ``make check-assertions`` (see Assertions)
+       show ``HOLD``), DATA0 holds the written value, results match between
+       the resets, and no assertion fails in ``make check-assertions`` (see
+       Assertions)
    * - ``+test=axi_reset``
      - Runs ``ref`` on pipe A with gaps and back-pressure. It pulses
        ``aresetn`` for 4 or 5 ``aclk`` cycles, 0 to 2 cycles after a readback
@@ -398,7 +396,7 @@ Limits
 - Words that the bench never wrote count as zero in its image. No case lets a
   walk reach such a word, and ``load.hex`` holds every word that a walk reads.
 
-The thirteen runs simulate about 975 us together. Their CPU time depends on
+The twelve runs simulate about 975 us together. Their CPU time depends on
 the load of the host, and was 43 s in our last run.
 
 Lookup-core bench

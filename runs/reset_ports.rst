@@ -84,7 +84,10 @@ the earlier core left reset two cycles sooner. The first failure of each run
 is the fault itself.
 
 On e9061db the sign-off's bench passed 17 of 17 items, 13 runs taking 49 s,
-with 2.500 and 5.000 cycles a packet (bench-reset-fix). The lookup-core bench
+with 2.500 and 5.000 cycles a packet (bench-reset-fix). The sign-off's design
+check allows at most 12 runs, so ``design.json`` now runs both new tests in
+one run, ``reset_ports``. With it the design check passed 14 of 14 items and
+the bench 16 of 16, 12 runs taking 48 s (bench-twelve-runs). The lookup-core bench
 (17,775 results, 0 errors), the power-down simulation on the RTL (all five
 phases, 1,100 results in 222,352 cycles, 264 s) and the X-propagation run
 (46,300 cycles, 400 results) passed too.
@@ -105,6 +108,6 @@ Not done
 --------
 
 - The sign-off bench builds without assertions, so the scheduler's
-  properties run only in ``make check-assertions``, on three of the 13 runs.
+  properties run only in ``make check-assertions``, on ``core_reset`` and the two tests of ``reset_ports``.
 - The first edge of a reset in the key port is covered by the monitor in every
   run, but no test aims a key at it.

@@ -146,3 +146,4 @@ assertions-before-reset-fix,reset_ports,2f92de8,14,6,make check-assertions with 
 assertions-reset-fix,reset_ports,e9061db,14,6,make check-assertions: short_reset; reset_access and core_reset pass with assertions on,func,,,,,,,
 bench-reset-fix,reset_ports,e9061db,14,8,signoff run --only bench: 17 of 17 items; 13 runs in 49 s; 2.500 and 5.000 cycles a packet; check-core; check-powerdown-rtl and xprop pass,func,,,,,,,
 w-power-early-release,reset_ports,e9061db,14,6,bench run w_power of d0cb0a1 on a copy of pcl_pwr_ctrl releasing pipe W two cycles early: fails (W_ISO cleared by a write answered 6 cycles after w_pwr_ack rose); passes on the RTL itself,func,,,,,,,
+bench-twelve-runs,reset_ports,e9061db,14,4,signoff run --only design;bench with reset_access and short_reset in one run: design 14 of 14; bench 16 of 16; 12 runs in 48 s,func,,,,,,,

@@ -2190,6 +2190,10 @@ module pcl_slice_tb;
       "core_reset": test_core_reset();
       "reset_access": test_reset_access();
       "short_reset": test_short_reset();
+      "reset_ports": begin
+        test_reset_access();
+        test_short_reset();
+      end
       "axi_reset": test_axi_reset();
       "w_power": test_w_power();
       "w_ack_loss": test_w_ack_loss();
