@@ -552,8 +552,11 @@ The bench samples the outputs at the falling edge of ``clk``, and at SS some
 outputs settle later. The slow corner therefore runs with
 ``POWERDOWN_STRETCHED_CLOCK=1``, which makes both clock periods ten times
 longer, and checks the order of events with SS delays but not setup, which the
-sign-off timing covers. With SDF the bench fails when an output settles after
-the falling edge.
+sign-off timing covers. The bench keeps its time unit of 1 ps and lengthens
+the clock's delays, because Icarus takes the SDF's wire delays in the time unit
+of the module that calls ``$sdf_annotate`` (the probe in
+``tests/cases/icarus_sdf``). With SDF the bench fails when an output settles
+after the falling edge.
 
 Limits
 ~~~~~~

@@ -553,7 +553,27 @@ right after the load, with ``key_ready`` unknown
 
 The same SDF at the normal clock passes all five phases, so the stretched
 clock breaks the run by itself, and the slow corner has no valid result yet.
-We have not found what in the stretched mode goes wrong.
+
+Cause of the stretched mode's failure
+-------------------------------------
+
+The stretched mode set the bench's time unit to 10 ps, and the bench calls
+``$sdf_annotate``. A probe of two buffers joined by a 50 ps wire
+(``tests/cases/icarus_sdf``, icarus-interconnect-scale) shows that Icarus takes
+the SDF's wire delays in the time unit of the calling module and its cell
+delays in the SDF's own unit::
+
+    delay 250.0 ps      bench at 1 ps
+    delay 700.0 ps      bench at 10 ps
+
+Every wire of the netlist was therefore ten times too slow in the stretched
+runs, the clock tree's wires with them, while the cells kept their delays.
+That skews the tree by hundreds of picoseconds and explains unknown and wrong
+results after the load at both corners. The bench now keeps its time unit of
+1 ps in every mode and stretches the clock by its delays. With that bench the
+RTL passes all five phases at zero delay at the normal clock (263 s) and with
+the clocks stretched (powerdown-rtl-stretched). No run with SDF has been made
+with the mended bench, so the slow corner still has no valid result.
 
 What failed or went unchecked
 -----------------------------
@@ -574,9 +594,10 @@ What failed or went unchecked
   its tree stage's netlist and on the final netlist of final-d70a, at zero
   delay.
 - The slow corner's SDF has no valid result. Its outputs settle after the
-  bench samples them at the normal clock, and the stretched clock fails even
-  with the fast corner's SDF (powerdown-sdf-fast-stretched-slew-d70a). With
-  the fast corner's SDF at the normal clock all five phases pass.
+  bench samples them at the normal clock, and the stretched runs were made
+  with wire delays ten times too long. The mended stretched mode has not run
+  with SDF. With the fast corner's SDF at the normal clock all five phases
+  pass on final-slew-d70a.
 - With SDF, timing checks are left out, as are 287 wire delays at the
   block's ports and 34 into the macros. The conditional delays of each pin
   pair are merged into one.

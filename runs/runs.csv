@@ -147,3 +147,5 @@ assertions-reset-fix,reset_ports,e9061db,14,6,make check-assertions: short_reset
 bench-reset-fix,reset_ports,e9061db,14,8,signoff run --only bench: 17 of 17 items; 13 runs in 49 s; 2.500 and 5.000 cycles a packet; check-core; check-powerdown-rtl and xprop pass,func,,,,,,,
 w-power-early-release,reset_ports,e9061db,14,6,bench run w_power of d0cb0a1 on a copy of pcl_pwr_ctrl releasing pipe W two cycles early: fails (W_ISO cleared by a write answered 6 cycles after w_pwr_ack rose); passes on the RTL itself,func,,,,,,,
 bench-twelve-runs,reset_ports,e9061db,14,4,signoff run --only design;bench with reset_access and short_reset in one run: design 14 of 14; bench 16 of 16; 12 runs in 48 s,func,,,,,,,
+icarus-interconnect-scale,powerdown_final,,,1,Icarus probe of tests/cases/icarus_sdf: a 100 ps + 50 ps wire + 100 ps path reads 250 ps with the bench at 1 ps and 700 ps at 10 ps,func,,,,,,,
+powerdown-rtl-stretched,powerdown_final,e9061db,14,1,power-down simulation of the RTL with the bench at 1 ps and the clocks stretched ten times by their delays: all five phases pass (1100 results in 222352 cycles),func,,,,,,,

@@ -51,11 +51,14 @@
   logic [7:0] scan_out;
 
   // 943 ps core clock; aclk toggles on each rising edge of clk
+`ifndef CLOCK_STRETCH
+`define CLOCK_STRETCH 1
+`endif
   always begin
-    #471;
+    #(471 * `CLOCK_STRETCH);
     clk = 1'b1;
     aclk = !aclk;
-    #472;
+    #(472 * `CLOCK_STRETCH);
     clk = 1'b0;
   end
 

@@ -1,18 +1,14 @@
-`ifdef STRETCHED_CLOCK
-`timescale 10ps/1ps
-`else
 `timescale 1ps/1ps
+// The clocks are stretched by their delays, not by the time unit: Icarus
+// scales the SDF's wire delays by the time unit of the module that calls
+// $sdf_annotate, so a longer unit there lengthens every wire.
+`ifdef STRETCHED_CLOCK
+`define CLOCK_STRETCH 10
 `endif
 module powerdown_tb;
 
   `include "pcl_bench.svh"
   `include "powerdown_hooks.svh"
-
-`ifdef STRETCHED_CLOCK
-  localparam real TIME_UNIT_PS = 10.0;
-`else
-  localparam real TIME_UNIT_PS = 1.0;
-`endif
 
   localparam logic [31:0] EMPTY = 32'h1;
   localparam logic [31:0] W_LOST = 32'h8;
@@ -342,9 +338,9 @@ module powerdown_tb;
              errors);
     $fflush();
     if (timed) begin
-      $display("outputs settled at most %0.1f ps after the rising edge of clk, in cycle %0d", settle * TIME_UNIT_PS,
+      $display("outputs settled at most %0.1f ps after the rising edge of clk, in cycle %0d", settle,
                settle_cycle);
-      if (settle >= 471.0)
+      if (settle >= 471.0 * `CLOCK_STRETCH)
         fail("an output settled after the falling edge of clk");
     end
     if (errors > 0 && (!keep_going || number == last_phase)) begin
