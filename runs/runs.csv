@@ -149,3 +149,4 @@ w-power-early-release,reset_ports,e9061db,14,6,bench run w_power of d0cb0a1 on a
 bench-twelve-runs,reset_ports,e9061db,14,4,signoff run --only design;bench with reset_access and short_reset in one run: design 14 of 14; bench 16 of 16; 12 runs in 48 s,func,,,,,,,
 icarus-interconnect-scale,powerdown_final,,,1,Icarus probe of tests/cases/icarus_sdf: a 100 ps + 50 ps wire + 100 ps path reads 250 ps with the bench at 1 ps and 700 ps at 10 ps,func,,,,,,,
 powerdown-rtl-stretched,powerdown_final,e9061db,14,1,power-down simulation of the RTL with the bench at 1 ps and the clocks stretched ten times by their delays: all five phases pass (1100 results in 222352 cycles),func,,,,,,,
+bench-record-reset-fix,reset_ports,e9061db,14,4,signoff run --only bench --record: bench 16 of 16; peak window now 59733 to 66885 ns (50422 to 57574 before) since each register access of the image load takes one aclk cycle more,func,,,,,,,

@@ -1,8 +1,8 @@
 name,figure,value
 pcl_slice,bench_cycles_per_packet,2.5
 pcl_slice,bench_cycles_per_packet_w_off,5
-pcl_slice,bench_peak_end_ns,57573.9
-pcl_slice,bench_peak_start_ns,50422.2
+pcl_slice,bench_peak_end_ns,66885.1
+pcl_slice,bench_peak_start_ns,59733.4
 pcl_slice,cell_area_um2,11839.6
 pcl_slice,core_area_um2,39545.7
 pcl_slice,die_area_um2,41386.5
