@@ -31,7 +31,7 @@ LIB_FILES = $(SLOW_LIBS)
 
 export RESULTS_DIR REPORTS_DIR LOG_DIR RTL_FILES PCL_BUILD_DIR LIB_FILES
 
-.PHONY: all signoff pictures route-probe synth floorplan pdn place sta cts global-route route eco eco-slew final gds final-sta ci-flow clean FORCE
+.PHONY: all signoff signoff-run pictures route-probe synth floorplan pdn place sta cts global-route route eco eco-slew final gds final-sta ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: sta
@@ -227,9 +227,12 @@ $(REPORTS_DIR)/congestion.png: $(RESULTS_DIR)/5_2_global_route.odb flow/congesti
 	klayout -zz -rd tiles_file=$(REPORTS_DIR)/congestion_tiles.txt -rd png_file=$@ -r flow/congestion_image.py
 
 # SIGN-OFF
-# The project's own checks run first, so that they report even where the
-# sign-off run fails.
-signoff: check-power-sources final-checks final-sta
+# The sign-off run reads only the final database and GDS, so under make -j it
+# runs beside the project's own final checks and the final timing. Without -j
+# the project's checks run first.
+signoff: check-power-sources final-checks final-sta signoff-run
+
+signoff-run: check-power-sources $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES)
 
 # CI CHECKS
