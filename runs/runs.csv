@@ -150,3 +150,10 @@ bench-twelve-runs,reset_ports,e9061db,14,4,signoff run --only design;bench with 
 icarus-interconnect-scale,powerdown_final,,,1,Icarus probe of tests/cases/icarus_sdf: a 100 ps + 50 ps wire + 100 ps path reads 250 ps with the bench at 1 ps and 700 ps at 10 ps,func,,,,,,,
 powerdown-rtl-stretched,powerdown_final,e9061db,14,1,power-down simulation of the RTL with the bench at 1 ps and the clocks stretched ten times by their delays: all five phases pass (1100 results in 222352 cycles),func,,,,,,,
 bench-record-reset-fix,reset_ports,e9061db,14,4,signoff run --only bench --record: bench 16 of 16; peak window now 59733 to 66885 ns (50422 to 57574 before) since each register access of the image load takes one aclk cycle more,func,,,,,,,
+place-clean-reset,layout_reset,e9061db,14,4,detailed placement of the clean make signoff: HPWL 601979 um,func,27.3,,,,,,
+cts-clean-reset,layout_reset,e9061db,14,8,clock tree: 2499 hold buffers,func,13.8,0.0,6.5,,,,
+grt-clean-reset,layout_reset,e9061db,14,8,global route: 995482 um (estimate),func,20.5,0.0,-8.6,0,,,
+route-clean-reset,layout_reset,e9061db,14,12,detailed route: 845065 um in 2 h 33 min; 35.4 GB,func,,,,,0,,
+eco-choose-clean-reset,layout_reset,e9061db,14,6,first ECO round's choice: extraction before -61.5 ps; estimate after 810+71 Vt swaps; 37 hold and 35 slew buffers; RSZ-0062,func,-58.8,-1543.7,5.1,,,,
+path-clean-reset,layout_reset,e9061db,14,2,worst path on route-clean-reset's extraction at SS: u_sched.g_wb[1].mask[0] to u_rob.g_entry[61].result_stored[15],func,-56.0,,,,,,
+powerdown-rtl-bad-inputs-reset,reset_ports,3ce89fc,14,1,power-down simulation on the RTL with +fault=open_clamp (fails in phase 1) and +fault=no_reload (fails with key_ready and result_valid unknown),func,,,,,,,
