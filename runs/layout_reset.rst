@@ -45,7 +45,8 @@ Stages
 
 Detailed routing ran beside a CI dry run of three threads for its first hour,
 which explains part of its longer time. Its markers fell from 62,666 after
-the first pass to 17,723 after the third and to 0 in its twentieth. Four passes stood at 2 markers before the last.
+the first pass to 17,723 after the third and to 0 in its twentieth, after four
+passes at 2 markers.
 
 The global route's estimate read setup 82 ps better than the extraction that
 the ECO round made of the routes (+20.5 ps against -61.5 ps). On route-d70a
@@ -55,8 +56,8 @@ the same comparison gave 48.9 ps on average over the 300 worst endpoints
 The worst path
 --------------
 
-We timed the routed database with the ECO round's extraction (5_4_eco_before.spef)
-and the flow's SDC at SS::
+We timed the routed database with the ECO round's extraction
+(``5_4_eco_before.spef``) and the flow's SDC at SS (path-clean-reset)::
 
     Startpoint: u_sched.g_wb[1].mask[0]$_DFF_P_
     Endpoint: u_rob.g_entry[61].result_stored[15]$_DFF_P_
