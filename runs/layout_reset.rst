@@ -57,25 +57,27 @@ The worst path
 --------------
 
 We timed the routed database with the ECO round's extraction
-(``5_4_eco_before.spef``) and the flow's SDC at SS (path-clean-reset)::
+(``5_4_eco_before.spef``), after the round's renaming of cells, and the
+flow's SDC at SS (path-clean-reset)::
 
     Startpoint: u_sched.g_wb[1].mask[0]$_DFF_P_
     Endpoint: u_rob.g_entry[61].result_stored[15]$_DFF_P_
-                          340.8  340.8   clock network delay (propagated)
-         33   53.2   17.7   22.1  990.4 v load_slew995/Y (BUFx12f_ASAP7_75t_SL)
-                    230.4   76.7 1067.0 v load_slew992/A (BUFx12f_ASAP7_75t_SL)
-                          305.7 1248.7   clock network delay (propagated)
-                           16.3 1235.0   clock reconvergence pessimism
-                                 -56.0   slack (VIOLATED)
+                          346.1  346.1   clock network delay (propagated)
+         33   53.2   17.7   22.1  996.8 v load_slew995/Y (BUFx12f_ASAP7_75t_SL)
+                    230.4   76.7 1073.5 v load_slew992/A (BUFx12f_ASAP7_75t_SL)
+                          306.7 1249.7   clock network delay (propagated)
+                           16.3 1236.0   clock reconvergence pessimism
+                                 -61.5   slack (VIOLATED)
 
 The path runs from a WB mask register of pipe W through the scheduler's
 result selection to the reorder buffer's result entries. Three things make it
-56 ps short. The launch clock arrives 35.1 ps after the capture clock (16.3 ps
-of it returned as reconvergence pessimism). The net of ``load_slew995`` drives
-33 loads with 53.2 fF, and one branch of it is a wire of 76.7 ps that arrives
-with a slew of 230 ps. The rest of the path is already SLVT, so the round's Vt
-swaps cannot gain the 56 ps, and the round stopped with ``RSZ-0062`` (unable
-to repair all setup violations).
+61.5 ps short. The launch clock arrives 39.4 ps after the capture clock (16.3
+ps of it returned as reconvergence pessimism). The net of ``load_slew995``
+drives 33 loads with 53.2 fF, and one branch of it is a wire of 76.7 ps that
+arrives with a slew of 230 ps. The scheduler's part of the path is already
+SLVT, and the reorder buffer's last three gates, which are LVT, hold about 83
+ps, so the round's Vt swaps cannot gain 61.5 ps. The round stopped with
+``RSZ-0062`` (unable to repair all setup violations).
 
 Next step
 ---------

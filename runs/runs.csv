@@ -155,7 +155,7 @@ cts-clean-reset,layout_reset,e9061db,14,8,clock tree: 2499 hold buffers,func,13.
 grt-clean-reset,layout_reset,e9061db,14,8,global route: 995482 um (estimate),func,20.5,0.0,-8.6,0,,,
 route-clean-reset,layout_reset,e9061db,14,12,detailed route: 845065 um in 2 h 33 min; 35.4 GB,func,,,,,0,,
 eco-choose-clean-reset,layout_reset,e9061db,14,6,first ECO round's choice: extraction before -61.5 ps; estimate after 810+71 Vt swaps; 37 hold and 35 slew buffers; RSZ-0062,func,-58.8,-1543.7,5.1,,,,
-path-clean-reset,layout_reset,e9061db,14,2,worst path on route-clean-reset's extraction at SS: u_sched.g_wb[1].mask[0] to u_rob.g_entry[61].result_stored[15],func,-56.0,,,,,,
+path-clean-reset,layout_reset,e9061db,14,2,worst path on route-clean-reset's extraction at SS: u_sched.g_wb[1].mask[0] to u_rob.g_entry[61].result_stored[15],func,-61.5,,,,,,
 powerdown-rtl-bad-inputs-reset,reset_ports,3ce89fc,14,1,power-down simulation on the RTL with +fault=open_clamp (fails in phase 1) and +fault=no_reload (fails with key_ready and result_valid unknown),func,,,,,,,
 synth-clean-reset,layout_reset,e9061db,14,8,synthesis of the clean make signoff: 60332 cells,,,,,,,60332,
 ci-dry-0af7572,reset_ports,0af7572,14,3,CI dry run of .ci/run on a fresh clone with an empty HOME: 10 of 10 steps; coverage 99.7% lines and 99.2% branches; mutants 28 of 30 and 18 of 20 (survivors 7; 23; 96; 102),func,,,,,,,
