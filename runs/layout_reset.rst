@@ -87,8 +87,13 @@ routes 82 ps light, so that the repair at that stage saw no violation. The
 supported fix is a setup margin at global routing's repair at least as large
 as that gap, as the RC correlation record proposed at 50 ps. A second route
 is to let the ECO round buffer and resize as well as swap Vt, on the routed
-database with only the changed nets rerouted. Neither was tried in this
-session.
+database with only the changed nets rerouted. We tried to gauge the second
+with a full ``repair_timing`` on the same extraction: without an incremental
+global route it crashed in a pin swap (signal 11 in
+``GlobalRouter::addDirtyNet``), and with one it stopped on ``RSZ-0074`` (no
+tree from the global routes for the net of ``u_pwr_ctrl.ctrl_w_iso``), the
+two faults that the ECO round's notes already name. Neither fix was tried on
+the layout.
 
 Not done
 --------
