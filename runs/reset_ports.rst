@@ -104,6 +104,13 @@ rise to 5 after it, in 16 power-ups (d0cb0a1). With that bench the faulty copy
 fails with "W_ISO cleared by a write answered 6 cycles after w_pwr_ack rose,
 before W left reset", and the RTL of e9061db passes (w-power-early-release).
 
+Each register access now takes one ``aclk`` cycle more, so the image loads
+ahead of the workload's peak window take longer, and the window moved from
+50,422 to 59,733 ns. The bench's figures were recorded again for the sign-off
+(bench-record-reset-fix). With the power-down bench of 3ce89fc both bad inputs
+still fail on the RTL, the open clamp in phase 1 and the missing reload with
+``key_ready`` and ``result_valid`` unknown (powerdown-rtl-bad-inputs-reset).
+
 Not done
 --------
 
