@@ -83,11 +83,15 @@ Next step
 ---------
 
 The cause is the estimate at global routing, which priced this layout's
-routes 82 ps light, so that the repair at that stage saw no violation. The
-supported fix is a setup margin at global routing's repair at least as large
-as that gap, as the RC correlation record proposed at 50 ps. A second route
-is to let the ECO round buffer and resize as well as swap Vt, on the routed
-database with only the changed nets rerouted. We tried to gauge the second
+routes 82 ps light, so that the stage saw no violation. The stage repairs no
+timing and swaps to SLVT only the cells of paths within 20 ps of failing on
+the estimate (``swap_threshold_voltage 20``), a margin set for the 25 ps
+optimism of route-fifth. Two fixes follow from this record. The stage's
+margin can grow to the optimism seen here, with the SLVT share (2.3% on
+final-slew-d70a against 35%) leaving room. Or the ECO round can buffer and
+resize as well as swap Vt, on the routed database with only the changed nets
+rerouted, which the skew and the long wire of this path call for.
+We tried to gauge the second
 with a full ``repair_timing`` on the same extraction: without an incremental
 global route it crashed in a pin swap (signal 11 in
 ``GlobalRouter::addDirtyNet``), and with one it stopped on ``RSZ-0074`` (no
