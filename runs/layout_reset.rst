@@ -91,13 +91,13 @@ margin can grow to the optimism seen here, with the SLVT share (2.3% on
 final-slew-d70a against 35%) leaving room. Or the ECO round can buffer and
 resize as well as swap Vt, on the routed database with only the changed nets
 rerouted, which the skew and the long wire of this path call for.
-We tried to gauge the second
-with a full ``repair_timing`` on the same extraction: without an incremental
-global route it crashed in a pin swap (signal 11 in
-``GlobalRouter::addDirtyNet``), and with one it stopped on ``RSZ-0074`` (no
-tree from the global routes for the net of ``u_pwr_ctrl.ctrl_w_iso``), the
-two faults that the ECO round's notes already name. Neither fix was tried on
-the layout.
+
+We tried to gauge the second with a full ``repair_timing`` on the same
+extraction. Without an incremental global route it crashed in a pin swap
+(signal 11 in ``GlobalRouter::addDirtyNet``), and with one it stopped on
+``RSZ-0074`` (no tree from the global routes for the net of
+``u_pwr_ctrl.ctrl_w_iso``), the two faults that the ECO round's notes already
+name. Neither fix was tried on the layout.
 
 Not done
 --------
