@@ -16,23 +16,29 @@ read_built_sdc $::env(FLOW_SDC)
 report_corners 5_4_eco_before
 
 # REPAIR
-# This session only chooses the edits, and flow/eco_apply.tcl makes them on the untouched routed database.
-# swapMaster marks the cell's nets dirty in the global router, which crashes unless an incremental round is open
-# (signal 11 in GlobalRouter::addDirtyNet), and with the round open the repair removes the wires of hundreds of nets.
-# The parasitics of the nets that the repair changes are estimated from placement.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# This session only chooses the edits, and flow/eco_apply.tcl makes them on the untouched routed database. The session
+# drops every net's wires and guides first, so that the repair works as it does after placement and prices the nets
+# that it changes by Steiner trees. With the routes kept, rebuffering built its trees from the stored guides, and on
+# the clean build of RTL e9061db it stopped on nets whose guides reach only some of their pins (RSZ-0074) or crashed.
+foreach net [$block getNets] {
+  $net clearGuides
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+estimate_parasitics -placement
+read_spef -corner slow $results/5_4_eco_before.spef
+read_spef -corner fast $results/5_4_eco_before.spef
 set places_before [inst_places]
 set pins_before [net_pins]
 set before [instance_names]
-global_route -start_incremental
 
-# The extracted routes of final-second broke the slew limit at SS on 75 pins by up to 54 ps. After a timing repair in
-# this session, repair_design stopped on a net whose stored guides no longer reach its pins (RSZ-0074), so it comes
-# first.
+# The edits file has no line for a removed cell, so the repair removes no buffer.
+# The extracted routes of final-second broke the slew limit at SS on 75 pins by up to 54 ps, hence the slew margin.
 repair_design -slew_margin 10 -verbose
-repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_passes 200 -verbose
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -max_passes 400 -verbose
 repair_timing -hold -hold_margin 5 -max_passes 400 -verbose
-repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_passes 200 -verbose
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -max_passes 400 -verbose
 
 legalize_edits $places_before $before
 
