@@ -5,12 +5,18 @@ A clean ``make signoff`` was started on a fresh clone of a92cf6d, whose RTL
 is that of e9061db, in a build folder of its own (clean-reset). Its checkout
 was fast-forwarded during detailed routing to later commits that change the
 bench, the documents, the power-down bench, the sign-off record and the
-``signoff`` target. None of them is an input of a layout stage: the RTL, the
-flow scripts, the constraints and the flow settings are those of a92cf6d.
+``signoff`` target. None of them is an input of a layout stage, so the
+stages up to detailed routing ran with the RTL, flow scripts, constraints and
+settings of a92cf6d. The checkout was then brought to cba605f, which changes
+only the first ECO round's choosing session, and ``make signoff`` went on from
+that stage.
 
-The build reached the first ECO round with setup at SS 58.8 ps short, which the
-round's Vt swaps cannot mend. The layout is therefore not signed off, and the
-build was stopped during the ECO's applying session when the session ended.
+The build reached the first ECO round with setup at SS 61.5 ps short on its
+extraction. The round then only swapped Vt, which left 58.8 ps. With a round
+that also resizes, buffers, clones and swaps pins (cba605f), the extraction
+after the round read 24.6 ps short. The layout is therefore not signed off,
+and the build was stopped in the slew round's applying session when the
+session ended.
 
 Stages
 ------
@@ -79,31 +85,147 @@ SLVT, and the reorder buffer's last three gates, which are LVT, hold about 83
 ps, so the round's Vt swaps cannot gain 61.5 ps. The round stopped with
 ``RSZ-0062`` (unable to repair all setup violations).
 
-Next step
----------
+Repair in the ECO round
+-----------------------
 
-The cause is the estimate at global routing, which priced this layout's
-routes 82 ps light, so that the stage saw no violation. The stage repairs no
-timing and swaps to SLVT only the cells of paths within 20 ps of failing on
-the estimate (``swap_threshold_voltage 20``), a margin set for the 25 ps
-optimism of route-fifth. Two fixes follow from this record. The stage's
-margin can grow to the optimism seen here, with the SLVT share (2.3% on
-final-slew-d70a against 35%) leaving room. Or the ECO round can buffer and
-resize as well as swap Vt, on the routed database with only the changed nets
-rerouted, which the skew and the long wire of this path call for.
+The global route's estimate priced this layout's routes 82 ps light, so that
+the stage saw no violation. The ECO round only swapped Vt, but the worst
+path loses its time in clock skew and a long wire, which Vt swaps cannot
+mend. We therefore let the round resize, buffer, clone and swap pins as well.
+The probes below ran ``repair_timing`` at SS on the round's extraction of the
+routed database, at 4 threads, and wrote nothing back.
 
-We tried to gauge the second with a full ``repair_timing`` on the same
-extraction. Without an incremental global route it crashed in a pin swap
-(signal 11 in ``GlobalRouter::addDirtyNet``), and with one it stopped on
-``RSZ-0074`` (no tree from the global routes for the net of
-``u_pwr_ctrl.ctrl_w_iso``), the two faults that the ECO round's notes already
-name. Neither fix was tried on the layout.
+.. list-table:: Probes of a full timing repair on the routed database (estimates)
+   :header-rows: 1
+
+   * - Probe
+     - Set-up
+     - Result
+   * - eco-probe-incremental-reset
+     - routes kept, incremental global route open, all moves
+     - -22.5 ps after 10 passes, then stopped on ``GRT-0703``
+   * - eco-probe-no-incremental-reset
+     - routes kept, no incremental global route
+     - crashed in the first pass (signal 11 in ``GlobalRouter::addDirtyNet``
+       from a pin swap, or in ``GlobalRouter::getPinGridPositions`` from
+       rebuffering)
+   * - eco-probe-no-buffering-reset
+     - incremental global route, no pin swap, no buffering
+     - -9.3 ps after 275 passes, then stopped on ``RSZ-0074``
+   * - eco-probe-retry-reset
+     - incremental global route, no pin swap; each net named by
+       ``RSZ-0074`` held with ``set_dont_touch`` and the repair started again
+     - -14.2 ps in its third start, then crashed (signal 11)
+   * - eco-probe-unrouted-reset
+     - wires and guides of every net dropped in the session, Steiner
+       estimates for changed nets, all moves
+     - setup +5.2 ps, hold +5.1 ps; 76 cells resized, 25 buffers,
+       16 pin swaps, 6 buffers removed, 36 hold buffers
+
+With routes in the database the resizer builds its buffer trees from the
+stored guides. Some nets' guides reach only some of their pins, such as those
+of ``u_sched._247_`` and of the net driven by ``u_pwr_ctrl.ctrl_w_iso``, and
+rebuffering then stops on ``RSZ-0074``. Without routes the repair works as it
+does after placement. The choosing session of ``make eco`` now drops the
+wires and guides of its own copy, estimates the nets it changes by Steiner
+trees with the correlated RC values, and runs the full setup repair, a hold
+repair and the setup repair again, with a setup margin of 10 ps. It removes no
+buffer, since the edits file has no line for a removed cell. The applying
+session and its router are unchanged.
+
+The first round of cba605f on this layout
+-----------------------------------------
+
+The choosing session (eco-choose-repair-reset) took 12 minutes at 6 threads
+and chose 111 new cells, 119 changed cells and 898 pin changes. Its repair
+made these edits::
+
+    [INFO RSZ-0038] Inserted 36 buffers in 26 nets.
+    [INFO RSZ-0040] Inserted 36 buffers.
+    [INFO RSZ-0051] Resized 133 instances: 60 up, 0 up match, 0 down, 73 VT
+    [INFO RSZ-0043] Swapped pins on 27 instances.
+    [INFO RSZ-0049] Cloned 3 instances.
+    [INFO RSZ-0032] Inserted 36 hold buffers.
+    slow setup_wns_ps 10.0 setup_tns_ps 0.0 hold_wns_ps 5.7 hold_tns_ps 0.0
+    fast setup_wns_ps 248.0 setup_tns_ps 0.0 hold_wns_ps 5.1 hold_tns_ps 0.0
+
+The applying session stopped once on a pin of an untouched flop without an
+access point (``DRT-1231`` on ``u_pool.g_context[8].packet0[99]/SE``), and the
+stage ran it again with that pin's net rerouted, as it provides. The second
+run's router took about 2 h 20 min at 8 threads, at a peak of 34 GB. The last
+markers stood in the scheduler's channel between the fourth and fifth macro
+columns (x 124 to 132 um, y 40 to 46 um), mostly shorts of the new buffers'
+nets, and single passes there took up to 20 minutes on one thread::
+
+    [INFO DRT-0199]   Number of violations = 4003.
+    [INFO DRT-0199]   Number of violations = 558.
+    [INFO DRT-0199]   Number of violations = 351.
+    [INFO DRT-0199]   Number of violations = 78.
+    [INFO DRT-0199]   Number of violations = 55.
+    [INFO DRT-0199]   Number of violations = 35.
+    [INFO DRT-0199]   Number of violations = 35.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+    touched_nets_routed 402
+    untouched_nets_same_length 70496
+    untouched_nets_changed 562
+    untouched_length_change_um 14.4
+    unrouted_nets 0
+
+The slew round's choosing session extracted the result
+(``5_5_eco_slew_before.rpt``)::
+
+    slow setup_wns_ps -24.6 setup_tns_ps -1034.8 hold_wns_ps 5.5 hold_tns_ps 0.0
+    fast setup_wns_ps 251.4 setup_tns_ps 0.0 hold_wns_ps 2.6 hold_tns_ps 0.0
+
+It found 2 nets over its slew bar of 310.4 ps, both built by the first
+round's buffering (``net13940`` and ``net13943``), and split them with 24
+buffers. Its applying session had not ended when the session ended.
+
+.. list-table:: Setup and hold at SS on the extraction of the routed database
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS
+     - Setup TNS
+     - Failing endpoints
+     - Hold WNS (SS, FF)
+   * - ``5_3_detail_route.odb``
+     - -61.5 ps
+     - -5,642.7 ps
+     - 736
+     - -1.7 ps, -7.6 ps
+   * - ``5_4_eco.odb`` of cba605f
+     - -24.6 ps
+     - -1,034.8 ps
+     - 159
+     - +5.5 ps, +2.6 ps
+
+The worst path after the round is the same one as before it, now into
+``u_rob.g_entry[46].result_stored[15]`` (path-repair-reset, same method as
+path-clean-reset). Its arrival fell from 1,281.3 ps to 1,244.3 ps, by
+upsizing and Vt swaps upstream, but the net of ``load_slew995`` with its 33
+loads is unchanged, and the stage of ``load_slew992`` that it feeds still
+takes 122.6 ps. Of the 159 failing endpoints 143 are result entries of the
+reorder buffer, 10 are key registers of pipe W and 6 are clock-gate enables.
+
+The round's estimate was 34.6 ps better than the extraction that followed.
+The resizer prices every net whose driver or loads it changes by a Steiner
+tree and so loses that net's extracted wire. We take this to be the cause,
+since the long nets that this path crosses detour through the busy channel,
+but we have not compared estimate and extraction net by net. Two remedies
+follow, and neither was tried: a timing repair
+in the second round on the first round's extraction, so that each round
+starts from routed wires, and a setup margin for the first round's choice
+that covers the optimism on the nets that it changes.
 
 Not done
 --------
 
-- The ECO's applying session, the slew round, the final stage, the
-  project's final checks and the sign-off run did not run to their end on
-  this build.
+- The slew round's applying session, the final stage, the project's final
+  checks and the sign-off run did not run to their end on this build.
 - No sign-off run was made on any database of the current RTL, so its
   layout figures, IR drop and clock figures are unknown.
+- The ECO stage's stop on an unrouted net has still not been seen to fail on a
+  bad input.

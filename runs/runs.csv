@@ -159,3 +159,12 @@ path-clean-reset,layout_reset,e9061db,14,2,worst path on route-clean-reset's ext
 powerdown-rtl-bad-inputs-reset,reset_ports,3ce89fc,14,1,power-down simulation on the RTL with +fault=open_clamp (fails in phase 1) and +fault=no_reload (fails with key_ready and result_valid unknown),func,,,,,,,
 synth-clean-reset,layout_reset,e9061db,14,8,synthesis of the clean make signoff: 60332 cells,,,,,,,60332,
 ci-dry-0af7572,reset_ports,0af7572,14,3,CI dry run of .ci/run on a fresh clone with an empty HOME: 10 of 10 steps; coverage 99.7% lines and 99.2% branches; mutants 28 of 30 and 18 of 20 (survivors 7; 23; 96; 102),func,,,,,,,
+eco-probe-incremental-reset,layout_reset,e9061db,14,4,full repair_timing on clean-reset's routed database and extraction with routes kept and an incremental global route open: stopped on GRT-0703 after 10 passes (estimate),func,-22.5,-1473.1,,,,,
+eco-probe-no-incremental-reset,layout_reset,e9061db,14,4,full repair_timing with routes kept and no incremental global route: signal 11 in the first pass (GlobalRouter::addDirtyNet from a pin swap; GlobalRouter::getPinGridPositions from rebuffering),func,-61.5,-5642.7,,,,,
+eco-probe-no-buffering-reset,layout_reset,e9061db,14,4,repair_timing without pin swaps or buffering and an incremental global route: stopped on RSZ-0074 after 275 passes (estimate),func,-9.3,-114.7,,,,,
+eco-probe-retry-reset,layout_reset,e9061db,14,4,repair_timing without pin swaps restarted after each RSZ-0074 with the named net held by set_dont_touch: signal 11 in its third start (estimate),func,-14.2,-1126.6,,,,,
+eco-probe-unrouted-reset,layout_reset,e9061db,14,4,full repair_timing after dropping every net's wires and guides in the session: 76 resized; 25 buffers; 16 pin swaps; 6 buffers removed; then 36 hold buffers (estimate),func,5.2,0.0,5.1,,,,
+eco-choose-repair-reset,layout_reset,e9061db,14,6,first ECO round's choice with the repair of cba605f on clean-reset's routed database: 36 slew and 36 setup buffers; 3 clones; 133 resized (73 Vt); 27 pin swaps; 36 hold buffers; 111 cells and 119 changed cells chosen (estimate),func,10.0,0.0,5.1,,,,
+eco-apply-repair-reset,layout_reset,e9061db,14,8,first ECO round's applying session of cba605f on clean-reset: one rerun after DRT-1231; router 4003 to 0 markers in 9 passes (about 2 h 20 min); 402 touched nets; 562 untouched nets changed by 14.4 um; 0 unrouted,,,,,,0,,
+eco-extract-repair-reset,layout_reset,e9061db,14,8,extraction of the first ECO round's database of cba605f in the slew round's choosing session: 159 failing endpoints; 2 nets over 310.4 ps split with 24 buffers; slew round's applying session not finished,func,-24.6,-1034.8,2.6,,,,
+path-repair-reset,layout_reset,e9061db,14,2,worst paths of the first ECO round's database of cba605f on its extraction: u_sched.g_wb[1].mask[0] to u_rob result entries; 143 of 159 failing endpoints in the reorder buffer,func,-24.6,-1034.8,,,,,
