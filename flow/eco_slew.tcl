@@ -84,11 +84,21 @@ proc split_loads {iterms size span} {
   return [concat [split_loads [lrange $sorted 0 $half-1] $size $span] [split_loads [lrange $sorted $half end] $size $span]]
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# ROUTES
+# As in the first round, this session drops the wires and guides of its copy, so that the splits and the repair below
+# price the nets that they change by Steiner trees.
+foreach net [$block getNets] {
+  $net clearGuides
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+estimate_parasitics -placement
+read_spef -corner slow $results/${stage}_before.spef
+read_spef -corner fast $results/${stage}_before.spef
 set places_before [inst_places]
 set pins_before [net_pins]
 set before [instance_names]
-global_route -start_incremental
 
 set um [$block getDbUnitsPerMicron]
 set span [expr {int($::env(ECO_SLEW_SPAN_UM) * $um)}]
@@ -131,6 +141,13 @@ foreach name [dict keys $nets] {
   }
 }
 puts "eco_slew: $buffers buffers inserted, $left nets left as they were"
+
+# TIMING
+# On the clean build of RTL e9061db the first round's estimate read setup 34.6 ps better than the extraction after it,
+# hence the margin. The repair removes no buffer, since the edits file has no line for a removed cell.
+repair_timing -setup -setup_margin 30 -skip_last_gasp -skip_buffer_removal -max_passes 400 -verbose
+repair_timing -hold -hold_margin 5 -max_passes 400 -verbose
+repair_timing -setup -setup_margin 30 -skip_last_gasp -skip_buffer_removal -max_passes 400 -verbose
 
 legalize_edits $places_before $before
 

@@ -215,16 +215,40 @@ The resizer prices every net whose driver or loads it changes by a Steiner
 tree and so loses that net's extracted wire. We take this to be the cause,
 since the long nets that this path crosses detour through the busy channel,
 but we have not compared estimate and extraction net by net. Two remedies
-follow, and neither was tried: a timing repair
+follow: a timing repair
 in the second round on the first round's extraction, so that each round
 starts from routed wires, and a setup margin for the first round's choice
 that covers the optimism on the nets that it changes.
 
+A second timing repair
+----------------------
+
+We took the first remedy. The slew round's choosing session now drops its
+copy's routes as the first round does, makes its splits, and then repairs
+setup with a margin of 30 ps, hold, and setup again, on the extraction of the
+first round's database. A probe of that repair alone on ``5_4_eco.odb`` and
+its extraction, at 4 threads (eco-probe-second-round-reset), chose 77 buffers,
+356 resized cells (273 of them Vt swaps), 42 pin swaps, 6 clones and 1 hold
+buffer, and estimated setup +30.0 ps and hold +5.1 ps at SS. The round's
+choosing session as committed then ran on a copy of that database at 4
+threads (eco-slew-choose-repair-reset). It split the same 2 nets with 24
+buffers, made the same repair, and chose 108 new cells, 328 changed cells and
+707 pin changes::
+
+    slow setup_wns_ps 30.0 setup_tns_ps 0.0 hold_wns_ps 5.5 hold_tns_ps 0.0
+    fast setup_wns_ps 256.3 setup_tns_ps 0.0 hold_wns_ps 5.1 hold_tns_ps 0.0
+
+The stage runs this session at 8 threads, so its own choice may differ a
+little. Whether the extraction after the round keeps a positive slack, with
+an optimism of the size seen in the first round, is not known until the round
+is applied.
+
 Not done
 --------
 
-- The slew round's applying session, the final stage, the project's final
-  checks and the sign-off run did not run to their end on this build.
+- The slew round with the second timing repair was not applied on this
+  build, and the final stage, the project's final checks and the sign-off
+  run did not run.
 - No sign-off run was made on any database of the current RTL, so its
   layout figures, IR drop and clock figures are unknown.
 - The ECO stage's stop on an unrouted net has still not been seen to fail on a

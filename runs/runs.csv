@@ -168,3 +168,5 @@ eco-choose-repair-reset,layout_reset,e9061db,14,6,first ECO round's choice with 
 eco-apply-repair-reset,layout_reset,e9061db,14,8,first ECO round's applying session of cba605f on clean-reset: one rerun after DRT-1231; router 4003 to 0 markers in 9 passes (about 2 h 20 min); 402 touched nets; 562 untouched nets changed by 14.4 um; 0 unrouted,,,,,,0,,
 eco-extract-repair-reset,layout_reset,e9061db,14,8,extraction of the first ECO round's database of cba605f in the slew round's choosing session: 159 failing endpoints; 2 nets over 310.4 ps split with 24 buffers; slew round's applying session not finished,func,-24.6,-1034.8,2.6,,,,
 path-repair-reset,layout_reset,e9061db,14,2,worst paths of the first ECO round's database of cba605f on its extraction: u_sched.g_wb[1].mask[0] to u_rob result entries; 143 of 159 failing endpoints in the reorder buffer,func,-24.6,-1034.8,,,,,
+eco-probe-second-round-reset,layout_reset,e9061db,14,4,setup repair at a 30 ps margin then hold on the first ECO round's database of cba605f and its extraction with routes dropped: 77 buffers; 356 resized (273 Vt); 42 pin swaps; 6 clones; 1 hold buffer (estimate),func,30.0,0.0,5.1,,,,
+eco-slew-choose-repair-reset,layout_reset,e9061db,14,4,slew round's choosing session of the current flow on a copy of the first ECO round's database of cba605f: 2 nets split with 24 buffers; 77 setup buffers; 356 resized; 42 pin swaps; 6 clones; 1 hold buffer; 108 cells and 328 changed cells chosen (estimate; not applied),func,30.0,0.0,5.1,,,,
