@@ -459,10 +459,11 @@ AXI4-Lite port
 
 The port serves one access at a time, and takes the next one only after the
 response of the previous one has been taken and the block has finished it. A
-write is taken once both its address and its data are there. An access offered
-at the idle port is taken at the second ``aclk`` edge after the one at which it
-is first seen. A register write has acted by the time its response is given, on
-pipe W's control as well. Responses are OKAY (0) or SLVERR (2).
+write is taken once both its address and its data are there. The idle port takes
+an access at the second ``aclk`` edge after the one at which it first sees one
+waiting, and chooses it at the edge in between from the accesses waiting then.
+A register write has acted by the time its response is given, on pipe W's
+control as well. Responses are OKAY (0) or SLVERR (2).
 
 A write with ``s_axi_wstrb`` other than ``1111``, an access to an address that
 is not in the map or not a multiple of 4, and a write to a read-only register
@@ -609,10 +610,11 @@ Core reset (``rst_n`` alone):
 - makes the AXI4-Lite port start no access while the reset is pending or the
   core is in reset.
 
-No port takes a transfer at a ``clk`` edge at which the core is in reset. A
-result that is still offered at the first such edge is dropped. Once the core
-leaves reset, ``key_ready`` rises in the next cycle, five to six cycles after
-``rst_n`` rises, and the AXI4-Lite port takes accesses again.
+No port takes a transfer at a ``clk`` edge at which the core is in reset,
+except for a result at the first such edge. A result offered at the first such
+edge is delivered there if ``result_ready`` is high, and is dropped otherwise.
+Once the core leaves reset, ``key_ready`` rises in the next cycle, five to six
+cycles after ``rst_n`` rises, and the AXI4-Lite port takes accesses again.
 
 AXI4-Lite reset (``aresetn`` alone):
 
@@ -638,9 +640,10 @@ AXI4-Lite port and registers
    * - Requests
      - Outcome
    * - A read and a write both waiting at the idle port
-     - The kind not served last goes first. After an AXI4-Lite reset the write
-       goes first, and a core reset leaves the order as it was. A read that
-       goes first returns the value from before the write.
+     - The kind not served last goes first. Both count as waiting when both
+       are there at the edge at which the port chooses. After an AXI4-Lite
+       reset the write goes first, and a core reset leaves the order as it
+       was. A read that goes first returns the value from before the write.
    * - A write whose address has come without its data, or the reverse, and a
        read
      - The read is served. The write is taken when both halves are there.
