@@ -16,19 +16,26 @@ The sizes and margins that these scripts use stand in
 The figures in this note come from the runs in the record Floorplan grid runs.
 They were made on a
 placeholder netlist of the same size, with the 12 macros under their wrapper
-names and 9,135 um2 of cells, because the first synthesis had not run yet. The
-scripts take every figure from the netlist, so the first synthesis changes the
-numbers but not the method.
+names and 9,135 um2 of cells, because the first synthesis had not run yet.
+Apart from the core, which is now fixed (see Outline), the scripts take every
+figure from the netlist, so a new synthesis changes the numbers but not the
+method.
 
 Outline
 -------
 
-The core is (cells + macros) / 0.52 at 2:1. The cell area is summed from the
+The core is 281.124 x 140.670 um, which was (cells + macros) / 0.52 at 2:1
+for the synthesis of RTL 2327c74, the RTL of final-slew-d70a. Later RTL keeps
+this core, so that a change of a few cells moves neither the die nor the
+macros and pins. The die adds a margin of 2.16 um (eight rows, 40 sites) on
+each side and is 285.444 x 144.990 um, or 41,386.5 um2. The floorplan stage
+stops if the core is not whole sites (0.054 um) and rows (0.27 um).
+
+The floorplan stage and the floorplan check sum the cell area from the
 synthesized netlist, with every plain flop counted at the area of its scan twin
 (``DFFHQNx1`` as ``SDFHx1``), because the flops are swapped after the
-floorplan. Taps do not count. The height is rounded to whole rows (0.27 um) and
-the width to whole sites (0.054 um). The die adds a margin of 2.16 um (eight
-rows, 40 sites) on each side.
+floorplan. Taps do not count. The check holds the starting utilization to 52%
+within half a point.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +55,11 @@ rows, 40 sites) on each side.
      - 11,235.8
      - 280.098 x 139.860
      - 52.00%
+   * - RTL e9061db, run fp-fixed-core
+     - 9,333.9
+     - 11,235.8
+     - 281.124 x 140.670
+     - 52.02%
 
 The die of run fp-final is 284.418 x 144.180 um. A ``fakeram_256x64`` is
 16.72 x 42 um and a ``fakeram_256x128`` is 16.72 x 84 um, so the 12 macros take

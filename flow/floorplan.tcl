@@ -50,9 +50,10 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / 1e3}]
 set row_height [expr {[$site getHeight] / 1e3}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "floorplan: the core of $core_width x $core_height um is not whole sites and rows"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \

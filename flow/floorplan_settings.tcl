@@ -1,6 +1,10 @@
 # OUTLINE
+# The core stays that of RTL 2327c74's synthesis at 52% and 2:1, the outline of final-slew-d70a. Later RTL keeps it,
+# so a change of a few cells does not move the die and every macro and pin with it.
 set utilization 0.52
 set aspect_ratio 2.0
+set core_width 281.124
+set core_height 140.670
 set core_margin 2.16
 
 # MACROS

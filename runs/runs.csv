@@ -170,3 +170,4 @@ eco-extract-repair-reset,layout_reset,e9061db,14,8,extraction of the first ECO r
 path-repair-reset,layout_reset,e9061db,14,2,worst paths of the first ECO round's database of cba605f on its extraction: u_sched.g_wb[1].mask[0] to u_rob result entries; 143 of 159 failing endpoints in the reorder buffer,func,-24.6,-1034.8,,,,,
 eco-probe-second-round-reset,layout_reset,e9061db,14,4,setup repair at a 30 ps margin then hold on the first ECO round's database of cba605f and its extraction with routes dropped: 77 buffers; 356 resized (273 Vt); 42 pin swaps; 6 clones; 1 hold buffer (estimate),func,30.0,0.0,5.1,,,,
 eco-slew-choose-repair-reset,layout_reset,e9061db,14,4,slew round's choosing session of the current flow on a copy of the first ECO round's database of cba605f: 2 nets split with 24 buffers; 77 setup buffers; 356 resized; 42 pin swaps; 6 clones; 1 hold buffer; 108 cells and 328 changed cells chosen (estimate; not applied),func,30.0,0.0,5.1,,,,
+fp-fixed-core,layout_reset,e9061db,14,8,floorplan with the core fixed at 281.124 x 140.670 um: cells 9333.9 um2; utilization 52.02%; die 41386.5 um2,,,,,,,,
