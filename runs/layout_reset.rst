@@ -14,9 +14,13 @@ that stage.
 The build reached the first ECO round with setup at SS 61.5 ps short on its
 extraction. The round then only swapped Vt, which left 58.8 ps. With a round
 that also resizes, buffers, clones and swaps pins (cba605f), the extraction
-after the round read 24.6 ps short. The layout is therefore not signed off,
-and the build was stopped in the slew round's applying session when the
-session ended.
+after the round read 24.6 ps short. With a second timing repair in the slew
+round (9dc5419), the final database met setup and hold in every mode at SS,
+TT and FF. Its sign-off run (signoff-clean-reset) passed 27 checks and failed
+one, the goals, since the die of 41,402.2 um2 is over the specification's
+41,400 um2. The floorplan had derived a core two sites wider from the current
+RTL's cell area. The layout is therefore not signed off, and a build with the
+core fixed at the outline of final-slew-d70a was started (fixed-core).
 
 Stages
 ------
@@ -181,7 +185,7 @@ The slew round's choosing session extracted the result
 
 It found 2 nets over its slew bar of 310.4 ps, both built by the first
 round's buffering (``net13940`` and ``net13943``), and split them with 24
-buffers. Its applying session had not ended when the session ended.
+buffers.
 
 .. list-table:: Setup and hold at SS on the extraction of the routed database
    :header-rows: 1
@@ -243,13 +247,150 @@ little. Whether the extraction after the round keeps a positive slack, with
 an optimism of the size seen in the first round, is not known until the round
 is applied.
 
+Estimate against extraction on the first round's nets
+------------------------------------------------------
+
+We compared the two on ``5_4_eco.odb`` at SS (eco-probe-gap-reset, 4
+threads). The session read the slew round's extraction of that database, then
+dropped every route and timed the same database on placement estimates. The
+567 signal nets that touch a cell or pin of the first round's edits have
+2,654.4 fF of extracted wire capacitance and 2,662.9 fF estimated, so the
+estimate does not price these wires light in capacitance. The slack of the 40
+worst endpoints is another matter::
+
+    u_rob.g_entry[46].result_stored[15]$_DFF_P_/D -24.6 44.2
+    u_rob.g_entry[61].result_stored[15]$_DFF_P_/D -24.4 43.4
+    u_pipe_w.mem_key1[79]$_DFF_P_/D -13.9 29.0
+
+Each line gives the endpoint, then the slack in ps on extraction and on the
+estimate. The estimate's worst path in ``clk`` read +12.4 ps. The gap thus
+lies in the delay of long wires rather than in their capacitance. The stage of
+``load_slew992`` on the worst path, at the far end of the 33-load net of
+``load_slew995``, takes 122.6 ps on extraction. We did not split the gap
+further into resistance, vias and tree shape.
+
+The slew round on this layout
+-----------------------------
+
+The stage's choosing session at 8 threads made the same choice as the probe at
+4 threads (108 new cells, 328 changed cells and 707 pin changes, estimate
++30.0 ps setup and +5.5 ps hold at SS) in 10 minutes. The applying session
+made 243 twin swaps and changed 85 cells, routed 454 nets again with no
+rerun, and its router took 1 h 36 min at 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 4109.
+    [INFO DRT-0199]   Number of violations = 532.
+    [INFO DRT-0199]   Number of violations = 357.
+    [INFO DRT-0199]   Number of violations = 52.
+    [INFO DRT-0199]   Number of violations = 39.
+    [INFO DRT-0199]   Number of violations = 37.
+    [INFO DRT-0199]   Number of violations = 37.
+    [INFO DRT-0199]   Number of violations = 0.
+
+    touched_nets_routed 454
+    untouched_nets_same_length 70558
+    untouched_nets_changed 556
+    untouched_length_change_um 13.2
+    unrouted_nets 0
+
+The final stage filled and extracted the result (final-clean-reset,
+``6_final.rpt``, the flow's SDC)::
+
+    slow setup_wns_ps 6.0 setup_tns_ps 0.0 hold_wns_ps 6.1 hold_tns_ps 0.0
+    fast setup_wns_ps 256.8 setup_tns_ps 0.0 hold_wns_ps 4.4 hold_tns_ps 0.0
+
+The round's estimate was 24.0 ps better than this extraction, against 34.6 ps
+in the first round, and the 30 ps margin covered it.
+
+.. list-table:: Setup and hold on the extraction after each stage (flow SDC)
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS at SS
+     - Setup TNS at SS
+     - Hold WNS (SS, FF)
+   * - ``5_3_detail_route.odb``
+     - -61.5 ps
+     - -5,642.7 ps
+     - -1.7 ps, -7.6 ps
+   * - ``5_4_eco.odb``
+     - -24.6 ps
+     - -1,034.8 ps
+     - +5.5 ps, +2.6 ps
+   * - ``6_final.odb``
+     - +6.0 ps
+     - 0
+     - +6.1 ps, +4.4 ps
+
+Sign-off of the clean build
+---------------------------
+
+``make signoff`` went on to the final checks, the final timing and the
+sign-off run in the clean clone. The project's final checks passed the scan
+shift through all 8 chains, the four-state run, the Vt share (SLVT 2.9% of
+70,943 instances) and the PD_W checks. The sign-off run (signoff-clean-reset)
+ended::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL pcl_slice (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The failed item is ``die_area_um2``, 41,402 against at most 41,400. Its lock
+check did not apply because the clean clone lies outside the project's
+folder. The other checks passed with these figures.
+
+.. list-table:: signoff-clean-reset
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at SS
+     - 6.0 ps in ``func``, 12.2 ps in ``func_woff``, 889.1 ps in ``shift``
+   * - Hold slack
+     - 3.1 ps at FF in ``func_woff``, the least of every mode and corner
+   * - Static IR drop at 118.4 mW
+     - VDD 1.50%, VDD_W 0.83%, VSS 2.11%
+   * - Slew
+     - no pin over, worst 0.309 ns against 0.32 ns at SS
+   * - Clock-pin slew at TT
+     - worst 41.5 ps, 0 of 11,328 pins over 60 ps
+   * - Port registers from the mean clock arrival
+     - at most 35.6 ps against 47.15 ps at SS
+   * - Routing
+     - 0 markers, 0 opens, 0 shorts, no net above M7
+   * - Die
+     - 285.552 x 144.990 um, 41,402.2 um2
+   * - Cells
+     - 70,943 placed
+
+Die area
+--------
+
+``flow/floorplan.tcl`` derived the core from each synthesis as (cells +
+macros) / 0.52 at 2:1, rounded to whole sites and rows. The current RTL's
+9,333.9 um2 of cells gave a core of 281.232 x 140.670 um, two sites wider than
+the 281.124 um of final-slew-d70a. The die grew from 41,386.5 um2 to
+41,402.2 um2 and broke the bound by 2.2 um2. The specification fixes the core
+at the first synthesis, and a chip's floorplan reserves the slice's outline,
+so a later RTL should not move it.
+
+The floorplan settings now give the core of final-slew-d70a, 281.124 x
+140.670 um, and the floorplan stage stops on a core that is not whole sites
+and rows. The current RTL starts at 52.02% (fp-fixed-core), within the
+floorplan check's half point. A clean ``make signoff`` of that commit
+(fixed-core) was started in a build folder of its own. Every stage from the
+floorplan on is redone, so the timing and the ECO rounds of this record do not
+carry over to it.
+
 Not done
 --------
 
-- The slew round with the second timing repair was not applied on this
-  build, and the final stage, the project's final checks and the sign-off
-  run did not run.
-- No sign-off run was made on any database of the current RTL, so its
-  layout figures, IR drop and clock figures are unknown.
+- fixed-core had not passed synthesis' successors when the session ended. Its
+  layout, final checks and sign-off run are still to come.
+- The power-down simulation on the netlist of this build's final database
+  ran in ``make final-checks``. Its result is given in the README only if it
+  ended.
+- eco-probe-gap-reset did not split the estimate's optimism into resistance,
+  vias and tree shape.
 - The ECO stage's stop on an unrouted net has still not been seen to fail on a
   bad input.
