@@ -328,7 +328,14 @@ Sign-off of the clean build
 ``make signoff`` went on to the final checks, the final timing and the
 sign-off run in the clean clone. The project's final checks passed the scan
 shift through all 8 chains, the four-state run, the Vt share (SLVT 2.9% of
-70,943 instances) and the PD_W checks. The sign-off run (signoff-clean-reset)
+70,943 instances), the PD_W checks, the floorplan, M7 band and chain checks
+(85 of 85) and the power-down simulation on the final netlist at zero delay
+(checks-final-clean-reset)::
+
+    POWERDOWN PASS: 1100 results match in 222352 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
+    power-down simulation of build/pcl_slice/6_final.odb took 5419 s
+
+The sign-off run (signoff-clean-reset)
 ended::
 
     FAIL  goals        2 of 3 items passed, 0 s
@@ -385,11 +392,10 @@ carry over to it.
 Not done
 --------
 
-- fixed-core had not passed synthesis' successors when the session ended. Its
+- fixed-core was in global placement when this record was written. Its
   layout, final checks and sign-off run are still to come.
-- The power-down simulation on the netlist of this build's final database
-  ran in ``make final-checks``. Its result is given in the README only if it
-  ended.
+- The power-down simulation on this build's final netlist ran at zero delay
+  only. No run with the SDF of either corner was made on it.
 - eco-probe-gap-reset did not split the estimate's optimism into resistance,
   vias and tree shape.
 - The ECO stage's stop on an unrouted net has still not been seen to fail on a

@@ -175,5 +175,5 @@ eco-probe-gap-reset,layout_reset,e9061db,14,4,first ECO round's database of cba6
 eco-slew-choose-reset,layout_reset,e9061db,14,8,slew round's choosing session of 9dc5419 on clean-reset: 2 nets split with 24 buffers; same repair as eco-slew-choose-repair-reset; 108 cells and 328 changed cells chosen in 10 min (estimate),func,30.0,0.0,5.1,,,,
 eco-slew-apply-reset,layout_reset,e9061db,14,8,slew round's applying session on clean-reset: 243 twin swaps; 85 cells changed; router 4109 to 0 markers in 8 passes (1 h 36 min); 454 touched nets; 556 untouched nets changed by 13.2 um; 0 unrouted,,,,,,0,,
 final-clean-reset,layout_reset,e9061db,14,8,final stage on the slew round's database of clean-reset: fill; extraction; netlist; GDS; flow SDC at SS and FF,func,6.0,0.0,4.4,,,70943,
-checks-final-clean-reset,layout_reset,e9061db,14,2,make final-checks on final-clean-reset: scan shift through 8 chains; four-state; SLVT 2.9% of 70943; PD_W,func,,,,,,,
+checks-final-clean-reset,layout_reset,e9061db,14,2,make final-checks on final-clean-reset: scan shift through 8 chains; four-state; SLVT 2.9% of 70943; PD_W; floorplan 85 of 85; power-down at zero delay 1100 results after 3 rail drops in 5419 s,func,,,,,,,
 signoff-clean-reset,layout_reset,e9061db,14,8,full sign-off of final-clean-reset in the clean clone: SIGNOFF FAIL with 27 passed; goals failed on die_area_um2 41402 against at most 41400; lock not applicable outside the project's folder,func,6.023,,3.143,,0,70943,41402.2
