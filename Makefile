@@ -31,7 +31,7 @@ LIB_FILES = $(SLOW_LIBS)
 
 export RESULTS_DIR REPORTS_DIR LOG_DIR RTL_FILES PCL_BUILD_DIR LIB_FILES
 
-.PHONY: all signoff signoff-run pictures route-probe synth floorplan pdn place sta cts global-route route eco eco-slew final gds final-sta ci-flow clean FORCE
+.PHONY: all signoff signoff-run pictures route-probe synth floorplan pdn place sta cts global-route route eco eco-slew eco-close final gds final-sta ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: sta
@@ -46,6 +46,7 @@ global-route: $(RESULTS_DIR)/5_2_global_route.odb
 route: $(RESULTS_DIR)/5_3_detail_route.odb
 eco: $(RESULTS_DIR)/5_4_eco.odb
 eco-slew: $(RESULTS_DIR)/5_5_eco_slew.odb
+eco-close: $(RESULTS_DIR)/5_6_eco_close.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 final-sta: $(REPORTS_DIR)/final_sta.ok
@@ -111,6 +112,10 @@ $(STAMP_DIR)/eco: $(RESULTS_DIR)/5_3_detail_route.odb FORCE
 $(STAMP_DIR)/eco_slew: $(RESULTS_DIR)/5_4_eco.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/eco_edits.tcl flow/eco_slew.tcl flow/eco_apply.tcl $(CONSTRAINTS) \
 	  "FLOW_SDC=$(FLOW_SDC)" "ECO_SLEW=$(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SLEW_FANOUT) $(ECO_SLEW_SPAN_UM) $(ECO_SLEW_BUFFER)"
+
+$(STAMP_DIR)/eco_close: $(RESULTS_DIR)/5_5_eco_slew.odb FORCE
+	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/vt_swap.tcl flow/eco_close.tcl flow/eco_close_apply.tcl $(CONSTRAINTS) \
+	  "FLOW_SDC=$(FLOW_SDC)" "ECO_CLOSE_MARGIN_PS=$(ECO_CLOSE_MARGIN_PS)" "SLVT_MAX_PCT=$(SLVT_MAX_PCT)"
 
 $(STAMP_DIR)/final: $(RESULTS_DIR)/$(FINAL_INPUT) FORCE
 	@$(STAMP) $@ $< $(ROUTE_SCRIPTS) flow/names.tcl flow/final.tcl $(CONSTRAINTS) "FLOW_SDC=$(FLOW_SDC)" "FINAL_INPUT=$(FINAL_INPUT)"
@@ -180,6 +185,10 @@ $(RESULTS_DIR)/5_4_eco.odb: $(STAMP_DIR)/eco
 $(RESULTS_DIR)/5_5_eco_slew.odb: $(STAMP_DIR)/eco_slew
 	$(call openroad_at,$(ECO_THREADS)) -log $(LOG_DIR)/5_5_eco_slew.log flow/eco_slew.tcl
 	$(call apply_eco,5_5_eco_slew,5_4_eco.odb)
+
+$(RESULTS_DIR)/5_6_eco_close.odb: $(STAMP_DIR)/eco_close
+	$(call openroad_at,$(ECO_THREADS)) -log $(LOG_DIR)/5_6_eco_close.log flow/eco_close.tcl
+	$(OPENROAD) -log $(LOG_DIR)/5_6_eco_close_apply.log flow/eco_close_apply.tcl
 
 # FILL, NETLIST, PARASITICS AND STREAM
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final

@@ -69,9 +69,9 @@ PLACE_PAD = 1
 FLOW_SDC = constraints/pcl_slice_flow.sdc
 
 # ROUTING
-# The final stage fills and extracts the routed design after both ECO rounds. FINAL_INPUT = 5_4_eco.odb leaves the
-# slew round out, and 5_3_detail_route.odb both.
-FINAL_INPUT ?= 5_5_eco_slew.odb
+# The final stage fills and extracts the routed design after the ECO rounds. FINAL_INPUT = 5_5_eco_slew.odb leaves the
+# closing round out, 5_4_eco.odb the slew round too, and 5_3_detail_route.odb all three.
+FINAL_INPUT ?= 5_6_eco_close.odb
 
 # ECO SLEW ROUND
 # Nets whose extracted slew comes within the margin of the cells' 320 ps limit are split into groups of loads. At a
@@ -83,6 +83,11 @@ ECO_SLEW_FANOUT = 12
 ECO_SLEW_SPAN_UM = 40
 ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 
+# ECO CLOSING ROUND
+# Vt swaps on the routed design are priced exactly by its extraction. The margin covers the change that fill and the
+# final extraction bring.
+ECO_CLOSE_MARGIN_PS = 10
+
 # TIMING
 SIGNOFF_MODES = func func_woff shift
 SLVT_MAX_PCT = 35
@@ -92,5 +97,5 @@ export DESIGN_NAME CONTEXTS NUM_CORES PYTHON_EXE PLATFORM_DIR TECH_LEF CELL_LEFS
 export SLOW_LIBS FAST_LIBS DONT_USE_CELLS SYNTH_LIBS SYNTH_DFF_LIB ABC_CLOCK_PS ABC_DRIVER_CELL ABC_LOAD_FF
 export TIEHI_CELL TIELO_CELL BUFFER_CELL SCAN_FLOP_PATTERN SCAN_CHAINS W_SCAN_CHAINS ACLK_SCAN_CHAIN SCAN_BAND_UM
 export SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
-export ECO_SLEW_LIMIT_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_FANOUT ECO_SLEW_SPAN_UM ECO_SLEW_BUFFER
+export ECO_SLEW_LIMIT_PS ECO_SLEW_MARGIN_PCT ECO_SLEW_FANOUT ECO_SLEW_SPAN_UM ECO_SLEW_BUFFER ECO_CLOSE_MARGIN_PS
 export FINAL_INPUT PLACE_DENSITY PLACE_PAD FLOW_SDC SIGNOFF_MODES SLVT_MAX_PCT UNIT_MARGIN_PS

@@ -322,6 +322,58 @@ in the first round, and the 30 ps margin covered it.
      - 0
      - +6.1 ps, +4.4 ps
 
+A closing round of Vt swaps
+---------------------------
+
+A swap to a Vt twin keeps the cell's outline and pins, so it changes no wire,
+and the extraction of the routed design prices it exactly. We tried such a
+round on ``5_4_eco.odb`` at SS with the flow's ``swap_threshold_voltage`` and
+a 10 ps margin, at 4 threads, with routes kept (eco-probe-vt-close-reset). The
+first attempt crashed in the first swap::
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+The resizer marks the nets of a swapped cell dirty in the global router, which
+had not been set up. With an incremental global route opened first, the round
+swapped 479 cells in 15 minutes. Timed again on the same extraction::
+
+    slow setup_wns_ps -18.7 setup_tns_ps -158.4 hold_wns_ps 5.5 hold_tns_ps 0.0
+    fast setup_wns_ps 253.3 setup_tns_ps 0.0 hold_wns_ps 2.6 hold_tns_ps 0.0
+
+That is 5.9 ps on the worst endpoint and 876 ps of TNS, with hold unchanged
+and SLVT at 3.3% of 70,835 cells. Swaps alone could not have closed the first
+round's result, but they close a small remainder with no routing and no
+estimate.
+
+That session wrote its database after the extraction, and the final stage on
+it read setup +9.6 ps, 28.3 ps better than the swaps had reached. The final
+stage on the unswapped ``5_4_eco.odb`` read -24.6 ps, the same as the
+extraction before the swaps (eco-probe-final-reset). The database written
+after an extraction is thus not the routed design: extraction drops the
+router's patches, as ``flow/final.tcl`` notes, and leaves its own network in
+the database. The round therefore runs in two sessions, like the other ECO
+rounds. The choosing session writes the swaps to ``5_6_eco_close_swaps.txt``,
+and an applying session opens the slew round's database afresh, checks that
+each new master is a twin of the old one in outline and pin shapes, and swaps
+it. On ``5_4_eco.odb`` (eco-probe-vt-close-two-sessions-reset) the choosing
+session made the same 479 swaps, and the final stage on the applied database
+read what the choosing session had read::
+
+    slow setup_wns_ps -18.7 setup_tns_ps -158.4 hold_wns_ps 5.5 hold_tns_ps 0.0
+    fast setup_wns_ps 253.3 setup_tns_ps 0.0 hold_wns_ps 2.6 hold_tns_ps 0.0
+
+The applying session stopped as it should on a swaps file that named
+``BUFx12f_ASAP7_75t_SL`` for a ``BUFx6f_ASAP7_75t_L`` (eco-probe-twin-bad-reset)::
+
+    Error: eco_close_apply.tcl, 41 eco_close_apply: BUFx12f_ASAP7_75t_SL is not a twin of BUFx6f_ASAP7_75t_L on wire6190
+
+``make eco-close`` now runs this round after the slew round, and the final
+stage takes its database. The choosing session stops if hold fails at either
+corner after the swaps. The round did not run on clean-reset, whose final
+database came from the slew round.
+
 Sign-off of the clean build
 ---------------------------
 
@@ -399,4 +451,4 @@ Not done
 - eco-probe-gap-reset did not split the estimate's optimism into resistance,
   vias and tree shape.
 - The ECO stage's stop on an unrouted net has still not been seen to fail on a
-  bad input.
+  bad input, nor has the closing round's stop on a hold failure.

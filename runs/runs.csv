@@ -177,3 +177,7 @@ eco-slew-apply-reset,layout_reset,e9061db,14,8,slew round's applying session on 
 final-clean-reset,layout_reset,e9061db,14,8,final stage on the slew round's database of clean-reset: fill; extraction; netlist; GDS; flow SDC at SS and FF,func,6.0,0.0,4.4,,,70943,
 checks-final-clean-reset,layout_reset,e9061db,14,2,make final-checks on final-clean-reset: scan shift through 8 chains; four-state; SLVT 2.9% of 70943; PD_W; floorplan 85 of 85; power-down at zero delay 1100 results after 3 rail drops in 5419 s,func,,,,,,,
 signoff-clean-reset,layout_reset,e9061db,14,8,full sign-off of final-clean-reset in the clean clone: SIGNOFF FAIL with 27 passed; goals failed on die_area_um2 41402 against at most 41400; lock not applicable outside the project's folder,func,6.023,,3.143,,0,70943,41402.2
+eco-probe-vt-close-reset,layout_reset,e9061db,14,4,Vt swaps at a 10 ps margin on the first ECO round database of cba605f with routes kept and an incremental global route opened: 479 cells swapped in 15 min; timed on the same extraction; a first attempt without the global route crashed (signal 11 in GlobalRouter::addDirtyNet),func,-18.7,-158.4,2.6,,,,
+eco-probe-final-reset,layout_reset,e9061db,14,4,final stage on the first ECO round's database of cba605f without swaps: fill; extraction as before the swaps,func,-24.6,-1034.8,2.6,,,,
+eco-probe-vt-close-two-sessions-reset,layout_reset,e9061db,14,4,closing round in two sessions on the first ECO round's database of cba605f: 479 swaps written by the choosing session and made on a fresh database after a twin check; final stage on the result; the one-session database had read +9.6 ps there,func,-18.7,-158.4,2.6,,,,
+eco-probe-twin-bad-reset,layout_reset,e9061db,14,2,closing round's applying session on a swaps file naming BUFx12f_ASAP7_75t_SL for a BUFx6f_ASAP7_75t_L: stopped on the twin check with no database written,,,,,,,,
