@@ -444,8 +444,11 @@ carry over to it.
 Not done
 --------
 
-- fixed-core was in global placement when this record was written. Its
-  layout, final checks and sign-off run are still to come.
+- fixed-core stopped on the stale bump file after global placement, since
+  the bumps move with the die. After ``signoff/power_sources.toml`` was
+  renewed it went on from scan stitching and was in clock-tree synthesis
+  when this record was written. Its layout, final checks and sign-off run
+  are still to come.
 - The power-down simulation on this build's final netlist ran at zero delay
   only. No run with the SDF of either corner was made on it.
 - eco-probe-gap-reset did not split the estimate's optimism into resistance,

@@ -181,3 +181,4 @@ eco-probe-vt-close-reset,layout_reset,e9061db,14,4,Vt swaps at a 10 ps margin on
 eco-probe-final-reset,layout_reset,e9061db,14,4,final stage on the first ECO round's database of cba605f without swaps: fill; extraction as before the swaps,func,-24.6,-1034.8,2.6,,,,
 eco-probe-vt-close-two-sessions-reset,layout_reset,e9061db,14,4,closing round in two sessions on the first ECO round's database of cba605f: 479 swaps written by the choosing session and made on a fresh database after a twin check; final stage on the result; the one-session database had read +9.6 ps there,func,-18.7,-158.4,2.6,,,,
 eco-probe-twin-bad-reset,layout_reset,e9061db,14,2,closing round's applying session on a swaps file naming BUFx12f_ASAP7_75t_SL for a BUFx6f_ASAP7_75t_L: stopped on the twin check with no database written,,,,,,,,
+ci-dry-ba2913a,layout_reset,e9061db,14,8,CI dry run of .ci/run on a fresh clone of ba2913a with an empty HOME: 10 of 10 steps; floorplan check on the fixed core,func,,,,,,,
