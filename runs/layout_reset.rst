@@ -446,9 +446,11 @@ Not done
 
 - fixed-core stopped on the stale bump file after global placement, since
   the bumps move with the die. After ``signoff/power_sources.toml`` was
-  renewed it went on from scan stitching and was in clock-tree synthesis
-  when this record was written. Its layout, final checks and sign-off run
-  are still to come.
+  renewed it went on from scan stitching through global routing
+  (global-route-fixed-core: 1,009,529 um, no overflow, estimate setup
+  +14.9 ps and hold -4.9 ps at SS) and was stopped at the start of detailed
+  routing. Its routing, ECO rounds, final checks and sign-off run are still
+  to come.
 - The power-down simulation on this build's final netlist ran at zero delay
   only. No run with the SDF of either corner was made on it.
 - eco-probe-gap-reset did not split the estimate's optimism into resistance,

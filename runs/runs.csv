@@ -182,3 +182,4 @@ eco-probe-final-reset,layout_reset,e9061db,14,4,final stage on the first ECO rou
 eco-probe-vt-close-two-sessions-reset,layout_reset,e9061db,14,4,closing round in two sessions on the first ECO round's database of cba605f: 479 swaps written by the choosing session and made on a fresh database after a twin check; final stage on the result; the one-session database had read +9.6 ps there,func,-18.7,-158.4,2.6,,,,
 eco-probe-twin-bad-reset,layout_reset,e9061db,14,2,closing round's applying session on a swaps file naming BUFx12f_ASAP7_75t_SL for a BUFx6f_ASAP7_75t_L: stopped on the twin check with no database written,,,,,,,,
 ci-dry-ba2913a,layout_reset,e9061db,14,8,CI dry run of .ci/run on a fresh clone of ba2913a with an empty HOME: 10 of 10 steps; floorplan check on the fixed core,func,,,,,,,
+global-route-fixed-core,layout_reset,e9061db,14,8,clean make signoff of a6b8ed5 with renewed bump sources through global routing: CTS setup -1.9 ps (estimate); 1009529 um; no overflow; stopped at the start of detailed routing when the session ended,func,14.9,0.0,-4.9,0,,,
