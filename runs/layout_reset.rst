@@ -374,6 +374,15 @@ stage takes its database. The choosing session stops if hold fails at either
 corner after the swaps. The round did not run on clean-reset, whose final
 database came from the slew round.
 
+We ran the choosing session at 3 threads on clean-reset's routed database
+before any ECO round, whose extraction reads hold -1.7 ps at SS and -7.6 ps at
+FF (eco-probe-hold-bad-reset). Vt swaps for setup do not mend hold, and the
+session stopped after 1,008 swaps, before the applying session could run::
+
+    slow setup_wns_ps -58.6 setup_tns_ps -1591.5 hold_wns_ps -1.7 hold_tns_ps -3.3
+    fast setup_wns_ps 230.5 setup_tns_ps 0.0 hold_wns_ps -7.6 hold_tns_ps -16.7
+    Error: eco_close.tcl, 51 eco_close: hold fails at the slow corner after the swaps
+
 Sign-off of the clean build
 ---------------------------
 
@@ -456,4 +465,5 @@ Not done
 - eco-probe-gap-reset did not split the estimate's optimism into resistance,
   vias and tree shape.
 - The ECO stage's stop on an unrouted net has still not been seen to fail on a
-  bad input, nor has the closing round's stop on a hold failure.
+  bad input. A probe needs a routing session of its own, about as large in
+  memory as the ECO rounds', so it could not run beside fixed-core.
