@@ -339,3 +339,20 @@ agree with flat timing within 0.30 ps, and the 24 output hold figures read
 
 The views come from a database that was built in steps, not from a clean
 checkout, so they are not marked as the views of a release.
+
+Views of clean-reset (handoff-clean-reset)
+------------------------------------------
+
+To try the scripts on the current RTL's ports before its signed-off layout
+exists, we built the views from clean-reset, read in place from its build
+folder, into a folder of their own::
+
+    make handoff NUM_CORES=2 HANDOFF_FROM=<clean-reset build folder>/pcl_slice HANDOFF_DIR=<own folder>
+
+Every step passed, in 23 minutes. The LEF check passed 8 of 8, with the 12 M7
+bands free of obstructions, and the pin check found 301 ports on the sides
+and in the order of ``flow/pin_order.txt``. The 60 setup and input hold
+figures of the six timing views agree with flat timing within 0.34 ps. The 24
+output hold figures read 6.2 to 27.4 ps later in the view and are not judged.
+clean-reset failed its sign-off on the die area, so these views are not a
+release, and they were not copied into the repository.
