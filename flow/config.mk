@@ -39,14 +39,15 @@ TIELO_CELL = TIELOx1_ASAP7_75t_L L
 BUFFER_CELL = BUFx2_ASAP7_75t_L A Y
 
 # THREADS
-# A stage repeats exactly only at a fixed thread count, so the stages from placement on run at the counts that built
-# route-d70a and its two ECO rounds, whatever NUM_CORES is. Detailed routing at 12 threads needs about 35 GB.
+# A stage repeats exactly only at a fixed thread count, so the stages from placement on run at these counts, whatever
+# NUM_CORES is. Detailed routing and the ECO rounds' applying sessions at 12 threads need about 35 GB, and leave room
+# only for small jobs beside them.
 PLACE_THREADS = 4
 TREE_THREADS = 8
 GLOBAL_ROUTE_THREADS = 8
 ROUTE_THREADS = 12
 ECO_CHOOSE_THREADS = 6
-ECO_THREADS = 8
+ECO_THREADS = 12
 FINAL_THREADS = 8
 
 # SCAN
