@@ -575,6 +575,40 @@ RTL passes all five phases at zero delay at the normal clock (263 s) and with
 the clocks stretched (powerdown-rtl-stretched). No run with SDF has been made
 with the mended bench, so the slow corner still has no valid result.
 
+Slow corner on clean-reset
+--------------------------
+
+The mended stretched mode first ran with SDF on the final netlist of
+clean-reset, the layout of the current RTL whose sign-off failed only on the
+die area (powerdown-sdf-slow-clean-reset). We wrote the slow corner's SDF from
+its final database and SPEF and ran all five phases with its maximum delays
+and the clocks stretched ten times::
+
+    make powerdown-sdf POWERDOWN_CORNER=slow
+    make check-powerdown POWERDOWN_DB=<final database> POWERDOWN_SDF=<checks>/pcl_slice_slow.sdf POWERDOWN_SDF_DELAYS=max POWERDOWN_STRETCHED_CLOCK=1 POWERDOWN_TIMEOUT_S=18000
+
+Every phase passed, and Icarus inserted every wire delay that the script
+kept::
+
+    powerdown_sdf: 70809 cells, 166820 paths (409936 conditional delays merged), 206608 wire delays, 286 wire delays at the ports left out, 111614 names made plain
+    rail of W off in cycle 70893 with the clamps closed: 9951 of 10167 always-on flop bits and 84 of 84 output bits known, 6440 signals of W forced unknown
+    phase 1, orderly power-down, ended in cycle 72516 with 400 results and 0 errors
+    phase 2, restart, ended in cycle 122190 with 560 results and 0 errors
+    clamps closed 3 cycles after the rail failed
+    phase 3, rail loss, ended in cycle 172516 with 720 results and 0 errors
+    core reset in cycle 172922 drops 30 results
+    phase 4, core reset, ended in cycle 222352 with 1100 results and 0 errors
+    outputs settled at most 523.0 ps after the rising edge of clk, in cycle 23
+    POWERDOWN PASS: 1100 results match in 222352 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
+    power-down simulation of build/pcl_slice/6_final.odb took 15247 s
+
+The run took 4 h 14 min on one thread, more than the script's default limit of
+three hours, so the limit was raised to five hours on the command line. After
+2 h 24 min it had reached cycle 52,000 of the load, which ends in cycle
+70,492, so the load took most of the time. The bad inputs were not run with
+this SDF, and the layout being signed off has no run with the slow corner's
+SDF.
+
 What failed or went unchecked
 -----------------------------
 
@@ -593,11 +627,10 @@ What failed or went unchecked
   the reset of the return word, passes on the RTL, and RTL 2327c74 passes on
   its tree stage's netlist and on the final netlist of final-d70a, at zero
   delay.
-- The slow corner's SDF has no valid result. Its outputs settle after the
-  bench samples them at the normal clock, and the stretched runs were made
-  with wire delays ten times too long. The mended stretched mode has not run
-  with SDF. With the fast corner's SDF at the normal clock all five phases
-  pass on final-slew-d70a.
+- The slow corner's SDF passes all five phases in the mended stretched mode
+  on clean-reset, whose sign-off failed on the die area. It has no run on
+  final-slew-d70a or on the layout being signed off. With the fast corner's
+  SDF at the normal clock all five phases pass on final-slew-d70a.
 - With SDF, timing checks are left out, as are 287 wire delays at the
   block's ports and 34 into the macros. The conditional delays of each pin
   pair are merged into one.
