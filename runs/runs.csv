@@ -185,3 +185,6 @@ ci-dry-ba2913a,layout_reset,e9061db,14,8,CI dry run of .ci/run on a fresh clone 
 global-route-fixed-core,layout_reset,e9061db,14,8,clean make signoff of a6b8ed5 with renewed bump sources through global routing: CTS setup -1.9 ps (estimate); 1009529 um; no overflow; stopped at the start of detailed routing when the session ended,func,14.9,0.0,-4.9,0,,,
 eco-probe-hold-bad-reset,layout_reset,e9061db,14,3,closing round's choosing session on clean-reset's routed database before any ECO round: 1008 swaps; stopped on the hold check with no swaps applied,func,-58.6,-1591.5,-1.7,,,,
 handoff-clean-reset,handoff_views,e9061db,14,2,hand-off views from clean-reset in a folder of their own: every step passed; LEF check 8 of 8; 301 pins in order; 60 setup and input hold figures within 0.34 ps of flat timing; output hold 6.2 to 27.4 ps later in the view,,,,,,,,
+route-fixed-core,layout_fixed,e9061db,14,12,detailed routing of the fixed core: 855987 um; 0 markers after 19 iterations; 0 antenna violations; extraction of the routed design at SS,func,-57.4,-7168.3,-0.1,,0,,
+eco-choice-fixed-core,layout_fixed,e9061db,14,6,first ECO round's choice on route-fixed-core: 60 new and 44 changed cells; estimate,func,10.2,0.0,11.2,,,,
+powerdown-sdf-slow-clean-reset,powerdown_final,e9061db,14,1,power-down simulation on clean-reset's final netlist with the slow corner's SDF (maximum delays) and the clocks stretched ten times: all five phases passed; 1100 results; 222352 cycles; 15247 s,,,,,,,,
