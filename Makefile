@@ -168,10 +168,10 @@ $(RESULTS_DIR)/5_3_detail_route.odb: $(STAMP_DIR)/detail_route
 	$(call openroad_at,$(ROUTE_THREADS)) -log $(LOG_DIR)/5_3_detail_route.log flow/detail_route.tcl
 
 # The router of the applying session can stop on pins of untouched cells that lack an access point (DRT-1231). Those
-# pins are collected from its log, and the session runs again with their nets rerouted too, at most three times.
+# pins are collected from its log, and the session runs again with their nets rerouted too, at most five times in all.
 define apply_eco
 	rm -f $(RESULTS_DIR)/$(1)_access.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  ECO_INPUT=$(2) ECO_NAME=$(1) $(call openroad_at,$(ECO_THREADS)) -log $(LOG_DIR)/$(1)_apply.log flow/eco_apply.tcl && exit 0; \
 	  grep -o 'DRT-1231\] Pin [^ ]*' $(LOG_DIR)/$(1)_apply.log | sed 's/^DRT-1231\] Pin //' >> $(RESULTS_DIR)/$(1)_access.txt || exit 1; \
 	  sort -u -o $(RESULTS_DIR)/$(1)_access.txt $(RESULTS_DIR)/$(1)_access.txt; \
