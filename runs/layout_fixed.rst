@@ -4,8 +4,9 @@ Clean build on the fixed core
 A clean ``make signoff`` of a6b8ed5, with the core fixed at 281.124 x
 140.670 um and the RTL of e9061db, runs in a build folder of its own
 (fixed-core). Its checkout was brought forward between stages to commits that
-change no input of a stage already run: d2a4555 renews the bump sources, and
-94e787f runs the ECO rounds at 12 threads instead of 8. The thread counts are
+change no input of a stage already run: d2a4555 renews the bump sources,
+94e787f runs the ECO rounds at 12 threads instead of 8, and 7064036 allows
+the ECO applying session five attempts instead of three. The thread counts are
 not part of a stage's stamp. No stage of this build has been run twice.
 
 The build spans sessions. It stops when a session ends and goes on from the
@@ -51,3 +52,39 @@ cells), with about the same estimate. On clean-reset the extraction after
 that round read 34.6 ps worse than its estimate, so we expect the slew
 round's repair with its 30 ps margin, and then the closing round of Vt
 swaps, to be needed here too.
+
+The first round's applying session
+----------------------------------
+
+The applying session made the 22 twin swaps, changed 22 cells and removed the
+wires of 133 of the 193 touched nets. Its router then stopped twice on pins
+of untouched cells without an access point, which the Makefile collects and
+whose nets it routes again in the next attempt::
+
+    [ERROR DRT-1231] Pin u_pipe_a.u_node_decode.cut_key1\[25\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_rob.g_entry\[37\].result_stored\[1\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_pool.g_context\[11\].packet1\[42\]$_DFF_P_/SE does not have access point
+
+The first attempt stopped in the router's first pass and the second in its
+second pass, after 2,553 markers in the first. clean-reset's first round
+needed one such rerun. The Makefile allowed three attempts, so one more stop
+would have ended the stage, and it now allows five. The third attempt, with
+the nets of the three pins touched as well (196 nets), finished its first pass
+with 2,570 markers at 12 threads in 23 min 51 s, with a peak of 36.0 GB. It
+was stopped in its second pass at the end of the session, so the round has no
+database yet.
+
+The choice and the access file remain in the build folder. Since the choice
+is the same at the same thread count and the access file is what the loop
+would collect, the round can go on with the third attempt alone, which
+``make`` then takes as up to date.
+
+Not done
+--------
+
+- The first round's applying session has not finished, and the slew round,
+  the closing round, the final stage, the final checks and the sign-off run
+  are still to come.
+- The power-down simulation with the slow corner's SDF has run on
+  clean-reset only ("Slow corner on clean-reset" in the record of the
+  power-down simulation).

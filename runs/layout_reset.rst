@@ -456,12 +456,12 @@ Not done
 - fixed-core stopped on the stale bump file after global placement, since
   the bumps move with the die. After ``signoff/power_sources.toml`` was
   renewed it went on from scan stitching through global routing
-  (global-route-fixed-core: 1,009,529 um, no overflow, estimate setup
-  +14.9 ps and hold -4.9 ps at SS) and was stopped at the start of detailed
-  routing. Its routing, ECO rounds, final checks and sign-off run are still
-  to come.
-- The power-down simulation on this build's final netlist ran at zero delay
-  only. No run with the SDF of either corner was made on it.
+  (global-route-fixed-core). Its later stages are recorded in "Clean build
+  on the fixed core".
+- The power-down simulation on this build's final netlist passed at zero
+  delay and with the slow corner's SDF and the clocks stretched
+  (powerdown-sdf-slow-clean-reset). The bad inputs and the fast corner's SDF
+  were not run on it.
 - eco-probe-gap-reset did not split the estimate's optimism into resistance,
   vias and tree shape.
 - The ECO stage's stop on an unrouted net has still not been seen to fail on a
