@@ -70,9 +70,9 @@ second pass, after 2,553 markers in the first. clean-reset's first round
 needed one such rerun. The Makefile allowed three attempts, so one more stop
 would have ended the stage, and it now allows five. The third attempt, with
 the nets of the three pins touched as well (196 nets), finished its first pass
-with 2,570 markers at 12 threads in 23 min 51 s, with a peak of 36.0 GB. It
-was stopped in its second pass at the end of the session, so the round has no
-database yet.
+with 2,570 markers at 12 threads in 23 min 51 s, with a peak of 36.0 GB, and
+its second and third passes with 388 and 237 markers. It was stopped in its
+fourth pass at the end of the session, so the round has no database yet.
 
 The choice and the access file remain in the build folder. Since the choice
 is the same at the same thread count and the access file is what the loop
