@@ -41,6 +41,18 @@ Stages
      - 60 new cells (14 slew buffers, 22 setup buffers, 20 hold buffers and
        4 clones), 44 changed cells, 13 pin swaps, estimate setup +10.2 ps,
        hold +11.2 ps at SS and +5.3 ps at FF
+   * - first ECO round, applying
+     - 12
+     - 196 nets routed again, 2,733 markers to none in seven passes,
+       1 h 1 min, peak 37.3 GB
+   * - extraction after the first round
+     - 12
+     - setup -3.0 ps at SS (TNS -10.9 ps), hold +10.8 ps at SS and +5.1 ps
+       at FF
+   * - slew round, choice
+     - 12
+     - 37 slew buffers on 5 nets, 104 new cells, 193 changed cells, estimate
+       setup +30.1 ps and hold +10.8 ps at SS
 
 The detailed route took an hour longer than clean-reset's, whose 2 h 33 min
 ran beside nothing else. Its first two iterations here shared the machine
@@ -72,19 +84,56 @@ would have ended the stage, and it now allows five. The third attempt, with
 the nets of the three pins touched as well (196 nets), finished its first pass
 with 2,570 markers at 12 threads in 23 min 51 s, with a peak of 36.0 GB, and
 its second and third passes with 388 and 237 markers. It was stopped in its
-fourth pass at the end of the session, so the round has no database yet.
+fourth pass at the end of the session.
 
-The choice and the access file remain in the build folder. Since the choice
+The choice and the access file remained in the build folder. Since the choice
 is the same at the same thread count and the access file is what the loop
-would collect, the round can go on with the third attempt alone, which
-``make`` then takes as up to date.
+would have collected, the round went on in the next session with the third
+attempt alone, which ``make`` then took as up to date. Its router went from
+2,733 markers to none in seven passes, in 1 h 0 min 51 s at a peak of
+37.3 GB::
+
+    [INFO DRT-0199]   Number of violations = 2733.
+    [INFO DRT-0199]   Number of violations = 388.
+    [INFO DRT-0199]   Number of violations = 237.
+    [INFO DRT-0199]   Number of violations = 48.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_apply: 70796 untouched nets kept their wire length, 331 changed by 7.6 um in all, 196 touched nets routed again
+
+The second and third passes gave the same counts as in the stopped run, but
+the first pass gave 2,733 markers instead of 2,570. We have not found the
+cause of that difference. The result has no marker either way, and the
+extraction below is of the database that this run wrote.
+
+The slew round
+--------------
+
+The slew round's choosing session extracted the first round's database::
+
+    slow setup_wns_ps -3.0 setup_tns_ps -10.9 hold_wns_ps 10.8 hold_tns_ps 0.0
+    fast setup_wns_ps 253.1 setup_tns_ps 0.0 hold_wns_ps 5.1 hold_tns_ps 0.0
+
+The first round thus gained 54.4 ps at SS, 13.2 ps less than its estimate.
+The slew round split five nets whose slew was over 310.4 ps with 37 buffers,
+and its repair then resized 213 cells, inserted 54 buffers, cloned 13 cells
+and swapped pins on 39. It chose 104 new cells, 193 changed cells and 919
+pins, with an estimate of setup +30.1 ps and hold +10.8 ps at SS::
+
+    eco: 104 nets, 104 cells, 193 changed cells and 919 pins chosen
+    slow setup_wns_ps 30.1 setup_tns_ps 0.0 hold_wns_ps 10.8 hold_tns_ps 0.0
+    fast setup_wns_ps 253.1 setup_tns_ps 0.0 hold_wns_ps 5.1 hold_tns_ps 0.0
+
+Its applying session made 117 twin swaps, changed 76 cells and touched 452
+nets.
 
 Not done
 --------
 
-- The first round's applying session has not finished, and the slew round,
-  the closing round, the final stage, the final checks and the sign-off run
-  are still to come.
+- The slew round's applying session has not finished, and the closing
+  round, the final stage, the final checks and the sign-off run are still to
+  come.
 - The power-down simulation with the slow corner's SDF has run on
   clean-reset only ("Slow corner on clean-reset" in the record of the
   power-down simulation).

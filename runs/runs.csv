@@ -188,3 +188,5 @@ handoff-clean-reset,handoff_views,e9061db,14,2,hand-off views from clean-reset i
 route-fixed-core,layout_fixed,e9061db,14,12,detailed routing of the fixed core: 855987 um; 0 markers after 19 iterations; 0 antenna violations; extraction of the routed design at SS,func,-57.4,-7168.3,-0.1,,0,,
 eco-choice-fixed-core,layout_fixed,e9061db,14,6,first ECO round's choice on route-fixed-core: 60 new and 44 changed cells; estimate,func,10.2,0.0,11.2,,,,
 powerdown-sdf-slow-clean-reset,powerdown_final,e9061db,14,1,power-down simulation on clean-reset's final netlist with the slow corner's SDF (maximum delays) and the clocks stretched ten times: all five phases passed; 1100 results; 222352 cycles; 15247 s,,,,,,,,
+eco-apply-fixed-core,layout_fixed,e9061db,14,12,first ECO round's applying session on fixed-core (third attempt with 3 pins without access): router 2733 to 0 markers in 7 passes (1 h 1 min; 37.3 GB); 196 touched nets; 331 untouched nets changed by 7.6 um; extraction at SS read by the slew round,func,-3.0,-10.9,10.8,,0,,
+eco-slew-choice-fixed-core,layout_fixed,e9061db,14,12,slew round's choice on eco-apply-fixed-core: 5 nets split with 37 buffers; 104 new and 193 changed cells; 919 pins (estimate),func,30.1,0.0,10.8,,,,
