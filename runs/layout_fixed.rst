@@ -53,6 +53,16 @@ Stages
      - 12
      - 37 slew buffers on 5 nets, 104 new cells, 193 changed cells, estimate
        setup +30.1 ps and hold +10.8 ps at SS
+   * - slew round, applying
+     - 12
+     - 452 nets routed again, 5,682 markers to none in ten passes,
+       1 h 13 min, peak 37.6 GB
+   * - closing round
+     - 12
+     - setup -8.9 ps at SS before and +12.6 ps after 3 Vt swaps
+   * - final stage
+     - 8
+     - setup +12.6 ps, hold +11.3 ps at SS, hold +5.3 ps at FF
 
 The detailed route took an hour longer than clean-reset's, whose 2 h 33 min
 ran beside nothing else. Its first two iterations here shared the machine
@@ -126,13 +136,43 @@ pins, with an estimate of setup +30.1 ps and hold +10.8 ps at SS::
     fast setup_wns_ps 253.1 setup_tns_ps 0.0 hold_wns_ps 5.1 hold_tns_ps 0.0
 
 Its applying session made 117 twin swaps, changed 76 cells and touched 452
-nets.
+nets. It needed no rerun. The router went from 5,682 markers to none in ten
+passes, in 1 h 12 min 39 s at a peak of 37.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 5682.
+    [INFO DRT-0199]   Number of violations = 928.
+    [INFO DRT-0199]   Number of violations = 625.
+    [INFO DRT-0199]   Number of violations = 209.
+    [INFO DRT-0199]   Number of violations = 70.
+    [INFO DRT-0199]   Number of violations = 27.
+    [INFO DRT-0199]   Number of violations = 27.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_apply: 70130 untouched nets kept their wire length, 845 changed by 21.0 um in all, 452 touched nets routed again
+
+The closing round and the final stage
+-------------------------------------
+
+The closing round's extraction of the slew round's database read setup
+-8.9 ps at SS, 39.0 ps worse than the slew round's estimate. On clean-reset
+the same round came out 24.0 ps under its estimate. Its repair log names the
+scheduler's ``u_sched.ready`` and ``u_sched.live`` flops as the worst of the
+23 failing endpoints. Three Vt swaps, which change no wire, closed them all::
+
+    slow setup_wns_ps -8.9 setup_tns_ps -28.7 hold_wns_ps 11.3 hold_tns_ps 0.0
+    eco_close: 3 cells swapped
+    slow setup_wns_ps 12.6 setup_tns_ps 0.0 hold_wns_ps 11.3 hold_tns_ps 0.0
+    fast setup_wns_ps 253.7 setup_tns_ps 0.0 hold_wns_ps 5.3 hold_tns_ps 0.0
+
+The final stage placed 454,349 filler cells, extracted the filled design and
+read the same figures with the flow's SDC (final-fixed-core). SLVT cells are
+2,837 of 70,778, or 4.0%.
 
 Not done
 --------
 
-- The slew round's applying session has not finished, and the closing
-  round, the final stage, the final checks and the sign-off run are still to
+- The final checks and the sign-off run of final-fixed-core are still to
   come.
 - The power-down simulation with the slow corner's SDF has run on
   clean-reset only ("Slow corner on clean-reset" in the record of the

@@ -190,3 +190,5 @@ eco-choice-fixed-core,layout_fixed,e9061db,14,6,first ECO round's choice on rout
 powerdown-sdf-slow-clean-reset,powerdown_final,e9061db,14,1,power-down simulation on clean-reset's final netlist with the slow corner's SDF (maximum delays) and the clocks stretched ten times: all five phases passed; 1100 results; 222352 cycles; 15247 s,,,,,,,,
 eco-apply-fixed-core,layout_fixed,e9061db,14,12,first ECO round's applying session on fixed-core (third attempt with 3 pins without access): router 2733 to 0 markers in 7 passes (1 h 1 min; 37.3 GB); 196 touched nets; 331 untouched nets changed by 7.6 um; extraction at SS read by the slew round,func,-3.0,-10.9,10.8,,0,,
 eco-slew-choice-fixed-core,layout_fixed,e9061db,14,12,slew round's choice on eco-apply-fixed-core: 5 nets split with 37 buffers; 104 new and 193 changed cells; 919 pins (estimate),func,30.1,0.0,10.8,,,,
+eco-slew-apply-fixed-core,layout_fixed,e9061db,14,12,slew round's applying session on fixed-core: 117 twin swaps; 76 cells changed; router 5682 to 0 markers in 10 passes (1 h 13 min; 37.6 GB); 452 touched nets; 845 untouched nets changed by 21.0 um; extraction at SS read by the closing round,func,-8.9,-28.7,11.3,,0,,
+final-fixed-core,layout_fixed,e9061db,14,8,final stage after the closing round's 3 Vt swaps on fixed-core: fill; extraction; netlist; GDS; flow SDC at SS and FF,func,12.6,0.0,5.3,,,70778,
