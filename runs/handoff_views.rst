@@ -356,3 +356,17 @@ figures of the six timing views agree with flat timing within 0.34 ps. The 24
 output hold figures read 6.2 to 27.4 ps later in the view and are not judged.
 clean-reset failed its sign-off on the die area, so these views are not a
 release, and they were not copied into the repository.
+
+Views of fixed-core (handoff-fixed-core)
+----------------------------------------
+
+The same command built the views from final-fixed-core, the layout of the
+current RTL that passed the sign-off command (signoff-record-fixed-core), read
+in place from its build folder. Every step passed, in 24 minutes. The LEF
+check passed 8 of 8 with the 12 M7 bands free of obstructions, and the pin
+check found 301 ports on the sides and in the order of
+``flow/pin_order.txt``. The 60 setup and input hold figures of the six timing
+views agree with flat timing within 0.31 ps. The 24 output hold figures read
+6.4 to 26.8 ps later in the view and are not judged. These views were not
+copied into the repository, and ``make handoff`` rebuilds them from a build of
+this checkout.

@@ -9,8 +9,8 @@ change no input of a stage already run: d2a4555 renews the bump sources,
 the ECO applying session five attempts instead of three. The thread counts are
 not part of a stage's stamp. No stage of this build has been run twice.
 
-The build spans sessions. It stops when a session ends and goes on from the
-last database written, so the table below grows with it.
+The build spanned sessions. It stopped when a session ended and went on from
+the last database written.
 
 Stages
 ------
@@ -169,11 +169,84 @@ The final stage placed 454,349 filler cells, extracted the filled design and
 read the same figures with the flow's SDC (final-fixed-core). SLVT cells are
 2,837 of 70,778, or 4.0%.
 
+Final checks and sign-off
+-------------------------
+
+``make -j3 signoff`` then ran the final timing, the project's final checks
+and the sign-off run side by side on final-fixed-core. The final timing
+passed in every mode. ``make final-checks`` passed every check
+(checks-final-fixed-core)::
+
+    SCAN SHIFT PASS: 8 chains shifted 4108 cycles at 10 ns, w_pwr_req high throughout
+    XPROP PASS: no control output unknown in 46300 cycles from reset, 400 results match
+    VT PASS: SLVT 4.0% of 70778 instances (limit 35%); LVT 67941, SLVT 2837
+    DOMAIN PASS: 0 failed checks on build/pcl_slice/6_final.odb
+    POWERDOWN PASS: 1100 results match in 222352 cycles, no unknown at the known always-on flop bits or outputs after 3 rail drops, W restarted 3 times
+    85 passed, 0 failed
+
+The sign-off run of the build folder (signoff-fixed-core) passed 27 checks
+and failed only the record, whose wire length was that of final-slew-d70a::
+
+    fail wire_length_um: 8.5871e+05, recorded as 8.401e+05 (within 1.68e+04)
+    SIGNOFF FAIL pcl_slice (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The run from the project's folder on the same database, with ``--record``
+(signoff-record-fixed-core), compared the lock and renewed
+``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        54 of 54 items passed, 1347 s
+    PASS  routing      5 of 5 items passed, 3403 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pcl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures of final-fixed-core
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, ``func``
+     - +12.6 ps
+     - +181.1 ps
+     - +253.3 ps
+   * - setup, ``func_woff``
+     - +12.6 ps
+     - +184.1 ps
+     - +254.5 ps
+   * - hold, worst of the three modes
+     - +8.6 ps
+     - +8.7 ps
+     - +4.3 ps
+   * - worst slew, against 0.32 ns
+     - 0.292 ns
+     - 0.293 ns
+     - 0.302 ns
+   * - port register skew of ``clk``, against 47.15 ps
+     - 23.5 ps
+     - 20.6 ps
+     - 18.6 ps
+
+The worst setup path at SS runs from ``u_sched.live[12]`` to
+``u_sched.live[10]``, the endpoint that the closing round's repair log
+also ends on. The static IR drop is 1.49% on VDD, 0.83% on VDD_W and 2.10% on VSS
+at 117.9 mW, and the drc check sampled 87 of the die's 435 windows.
+
 Not done
 --------
 
-- The final checks and the sign-off run of final-fixed-core are still to
-  come.
-- The power-down simulation with the slow corner's SDF has run on
-  clean-reset only ("Slow corner on clean-reset" in the record of the
-  power-down simulation).
+- The power-down simulation with the slow corner's SDF has not finished on
+  final-fixed-core. It has passed on clean-reset only ("Slow corner on
+  clean-reset" in the record of the power-down simulation).
+- No run with the release bars has been made on final-fixed-core, because
+  signoff/pending still lists that simulation and the bench time.
+- The ECO stage's stop on an unrouted net was to be probed beside the
+  sign-off runs, on a copy of clean-reset's database after its slew round, with one net's
+  wires and guides removed. Its router reached 32.6 GB at 3 threads in the
+  first pass, and the machine stopped it for lack of memory, so the stop has
+  still not been seen to fail.
+- The first pass of the first round's rerun gave 2,733 markers where the
+  stopped run gave 2,570 with the same inputs and thread count. We have not
+  found the cause.

@@ -192,3 +192,7 @@ eco-apply-fixed-core,layout_fixed,e9061db,14,12,first ECO round's applying sessi
 eco-slew-choice-fixed-core,layout_fixed,e9061db,14,12,slew round's choice on eco-apply-fixed-core: 5 nets split with 37 buffers; 104 new and 193 changed cells; 919 pins (estimate),func,30.1,0.0,10.8,,,,
 eco-slew-apply-fixed-core,layout_fixed,e9061db,14,12,slew round's applying session on fixed-core: 117 twin swaps; 76 cells changed; router 5682 to 0 markers in 10 passes (1 h 13 min; 37.6 GB); 452 touched nets; 845 untouched nets changed by 21.0 um; extraction at SS read by the closing round,func,-8.9,-28.7,11.3,,0,,
 final-fixed-core,layout_fixed,e9061db,14,8,final stage after the closing round's 3 Vt swaps on fixed-core: fill; extraction; netlist; GDS; flow SDC at SS and FF,func,12.6,0.0,5.3,,,70778,
+checks-final-fixed-core,layout_fixed,e9061db,14,2,make final-checks on final-fixed-core: scan shift through 8 chains; four-state; SLVT 4.0% of 70778; PD_W; floorplan 85 of 85; power-down at zero delay 1100 results after 3 rail drops in 6812 s,func,,,,,,,
+signoff-fixed-core,layout_fixed,e9061db,14,12,sign-off run of make signoff in fixed-core's clean clone: SIGNOFF FAIL with 27 passed; record failed on wire_length_um 858713 against 840099 of final-slew-d70a; lock not applicable outside the project's folder,func,12.551,,4.35,,0,70778,41386.5
+signoff-record-fixed-core,layout_fixed,e9061db,14,10,signoff run --record from the project's folder on final-fixed-core: SIGNOFF PASS with 28 passed including the lock; runs/signoff.csv renewed,func,12.551,,4.35,,0,70778,41386.5
+handoff-fixed-core,handoff_views,e9061db,14,2,hand-off views from final-fixed-core in a folder of their own: every step passed; LEF check 8 of 8; 301 pins in order; 60 setup and input hold figures within 0.31 ps of flat timing; output hold 6.4 to 26.8 ps later in the view,,,,,,,,
