@@ -201,6 +201,13 @@ The run from the project's folder on the same database, with ``--record``
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pcl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+With the record renewed and pulled into the build's checkout, ``make
+signoff-run`` in the build folder ran the sign-off again on the same database
+(signoff-make-fixed-core). Every check passed, the record among them::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pcl_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 .. list-table:: Sign-off figures of final-fixed-core
    :header-rows: 1
 

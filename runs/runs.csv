@@ -196,3 +196,4 @@ checks-final-fixed-core,layout_fixed,e9061db,14,2,make final-checks on final-fix
 signoff-fixed-core,layout_fixed,e9061db,14,12,sign-off run of make signoff in fixed-core's clean clone: SIGNOFF FAIL with 27 passed; record failed on wire_length_um 858713 against 840099 of final-slew-d70a; lock not applicable outside the project's folder,func,12.551,,4.35,,0,70778,41386.5
 signoff-record-fixed-core,layout_fixed,e9061db,14,10,signoff run --record from the project's folder on final-fixed-core: SIGNOFF PASS with 28 passed including the lock; runs/signoff.csv renewed,func,12.551,,4.35,,0,70778,41386.5
 handoff-fixed-core,handoff_views,e9061db,14,2,hand-off views from final-fixed-core in a folder of their own: every step passed; LEF check 8 of 8; 301 pins in order; 60 setup and input hold figures within 0.31 ps of flat timing; output hold 6.4 to 26.8 ps later in the view,,,,,,,,
+signoff-make-fixed-core,layout_fixed,e9061db,14,8,make signoff-run in fixed-core's build folder after the record was renewed: SIGNOFF PASS with 28 passed including the record; lock not applicable outside the project's folder,func,12.551,,4.35,,0,70778,41386.5
