@@ -244,11 +244,10 @@ at 117.9 mW, and the drc check sampled 87 of the die's 435 windows.
 Not done
 --------
 
-- The power-down simulation with the slow corner's SDF has not finished on
-  final-fixed-core. It has passed on clean-reset only ("Slow corner on
-  clean-reset" in the record of the power-down simulation).
 - No run with the release bars has been made on final-fixed-core, because
-  signoff/pending still lists that simulation and the bench time.
+  signoff/pending still lists the bench time. The power-down simulation with
+  the slow corner's SDF passed on it ("Slow corner on fixed-core" in the
+  record of the power-down simulation).
 - The ECO stage's stop on an unrouted net was to be probed beside the
   sign-off runs, on a copy of clean-reset's database after its slew round, with one net's
   wires and guides removed. Its router reached 32.6 GB at 3 threads in the

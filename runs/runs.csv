@@ -197,3 +197,4 @@ signoff-fixed-core,layout_fixed,e9061db,14,12,sign-off run of make signoff in fi
 signoff-record-fixed-core,layout_fixed,e9061db,14,10,signoff run --record from the project's folder on final-fixed-core: SIGNOFF PASS with 28 passed including the lock; runs/signoff.csv renewed,func,12.551,,4.35,,0,70778,41386.5
 handoff-fixed-core,handoff_views,e9061db,14,2,hand-off views from final-fixed-core in a folder of their own: every step passed; LEF check 8 of 8; 301 pins in order; 60 setup and input hold figures within 0.31 ps of flat timing; output hold 6.4 to 26.8 ps later in the view,,,,,,,,
 signoff-make-fixed-core,layout_fixed,e9061db,14,8,make signoff-run in fixed-core's build folder after the record was renewed: SIGNOFF PASS with 28 passed including the record; lock not applicable outside the project's folder,func,12.551,,4.35,,0,70778,41386.5
+powerdown-sdf-slow-fixed-core,powerdown_final,e9061db,14,1,power-down simulation on fixed-core's final netlist with the slow corner's SDF (maximum delays) and the clocks stretched ten times: all five phases passed; 1100 results; 222352 cycles; 15826 s,,,,,,,,
