@@ -251,8 +251,10 @@ Not done
 - The ECO stage's stop on an unrouted net was to be probed beside the
   sign-off runs, on a copy of clean-reset's database after its slew round, with one net's
   wires and guides removed. Its router reached 32.6 GB at 3 threads in the
-  first pass, and the machine stopped it for lack of memory, so the stop has
-  still not been seen to fail.
+  first pass, and the machine stopped it for lack of memory. A rerun at 12
+  threads, with only a one-thread simulation beside it, still had 25 markers after 4 router passes and
+  was stopped at the end of the session, so the stop has still not been seen
+  to fail.
 - The first pass of the first round's rerun gave 2,733 markers where the
   stopped run gave 2,570 with the same inputs and thread count. We have not
   found the cause.
